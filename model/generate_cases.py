@@ -1007,6 +1007,47 @@ def skew(seed):
     return case
 
 
+# header held at the buffer depth
+
+# words from the count word to the trailer that a lane keeps while its decoder waits for a slot:
+# 16 in the elastic buffer, 1 in its output register and 16 in the word FIFO
+HOLD_WORDS = 33
+
+
+def wait_all(case, level):
+    """Every lane waits for the level, and its cycles count from there."""
+    for stream in case.lanes:
+        stream.command(CMD_WAIT, level)
+        stream.cycle = 0
+
+
+def hold_round(case, rng, first, number, payload_words, sync):
+    """Lane 0 sends a long fragment, and the event of its crossing stalls inside that block while
+    evt_ready is low, so that no slot of any lane is released. Every lane then fills its 24 slots,
+    and its decoder holds the header of the next fragment, whose payload takes the given number of
+    words. One idle word passes its trailer on, and the lanes stop until the events are sent. The
+    fragment of crossing first carries the event number `number`."""
+    start = max(stream.cycle for stream in case.lanes)
+    long_words = fragment_words(first, number, lane_elements(rng, 40))
+    for lane, stream in enumerate(case.lanes):
+        words = long_words if lane == 0 else fragment_words(first, number, [])
+        stream.pad_to(start + len(long_words) - len(words))
+        stream.fragment(words, first, number & 0xF)
+    for lane, stream in enumerate(case.lanes):
+        for i in range(1, CROSSING_SLOTS):
+            stream.fragment(fragment_words(first + i, number + i, []), first + i, (number + i) & 0xF)
+    i = CROSSING_SLOTS
+    for lane, stream in enumerate(case.lanes):
+        lengths = [24] * 19 + [16 * payload_words - 24 * 19]
+        words = fragment_words(first + i, number + i, pattern_elements(rng, lengths))
+        assert len(words) == 4 + payload_words + 1
+        stream.fragment(words, first + i, (number + i) & 0xF)
+        stream.pause(16)
+        if lane == 0:
+            stream.command(CMD_SYNC, sync)
+    return first + i
+
+
 # empty fragments among full ones, then the worst 32-element window at full rate
 
 def emptyworst(seed):
@@ -1064,6 +1105,14 @@ def emptyworst(seed):
                 stream.command(CMD_SYNC, 30 + hold)
             stream.idle(160)
         i += small + 1
+
+    # then a held fragment of exactly the words that the lane keeps, and one of a word more,
+    # which loses its trailer
+    wait_all(case, 2 + holds)
+    exact = hold_round(case, rng, first + i, i, HOLD_WORDS - 2, 40)
+    wait_all(case, 3 + holds)
+    over = hold_round(case, rng, exact + 1, exact + 1 - first, HOLD_WORDS - 1, 41)
+    wait_all(case, 4 + holds)
     end_all(case)
 
     records = [records_of(s) for s in case.lanes]
@@ -1073,6 +1122,8 @@ def emptyworst(seed):
             if record.crossing in long_crossings:
                 assert len(record.elements) == long_count
                 record.cut = True
+                record.flags.add(FLAG_OVERFLOW)
+            if record.crossing == over:
                 record.flags.add(FLAG_OVERFLOW)
     builder = Builder(Config())
     builder.run([items(r) for r in records])
@@ -1087,6 +1138,21 @@ def emptyworst(seed):
         case.act(ACT_READY, 30 + hold, data=0)
         case.act(ACT_EVENTS, data=numbers.index(long_crossings[hold]) + 1)
         case.act(ACT_BUSY, data=0)
+
+    # the second held fragment closes only when the lanes send again
+    case.act(ACT_READY, data=READY_HELD)
+    case.act(ACT_BUSY, data=1)
+    case.act(ACT_GO, data=2 + holds)
+    case.act(ACT_READY, 40, data=0)
+    case.act(ACT_EVENTS, data=numbers.index(exact) + 1)
+    case.act(ACT_BUSY, data=0)
+    case.act(ACT_READY, data=READY_HELD)
+    case.act(ACT_BUSY, data=1)
+    case.act(ACT_GO, data=3 + holds)
+    case.act(ACT_READY, 41, data=0)
+    case.act(ACT_EVENTS, data=numbers.index(over))
+    case.act(ACT_BUSY, data=0)
+    case.act(ACT_GO, data=4 + holds)
     case.section(builder)
     case.counters(builder, records)
     return case
