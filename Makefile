@@ -30,7 +30,7 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture early model ci-flow \
         ci ci-function ci-layout \
-        cts route eco finish power-sources check-clocks check-gray check-shift-final signoff clean force
+        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage is redone on new content and never on a new file date.
@@ -116,7 +116,8 @@ ci-layout: ci-flow
 
 # clock trees, with the constraints read again and timing repaired
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb $(SETUP_INPUTS) flow/cts.tcl flow/lane_groups.tcl
-ROUTE_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl
+GRT_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl
+ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb $(SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl
 ECO_INPUTS := $(BUILD_DIR)/6_route.odb $(SETUP_INPUTS) flow/eco.tcl flow/lane_groups.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP_INPUTS) flow/finish.tcl
 
@@ -128,14 +129,23 @@ $(STAMP_DIR)/cts.sha256: $(BUILD_DIR)/4_place.odb force
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts.sha256
 	$(call timed,5_cts,IN_DB=$(BUILD_DIR)/4_place.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
 
-# global and detailed routing
+# global routing with timing and antenna repair
+grt: $(BUILD_DIR)/6_grt.odb
+
+$(STAMP_DIR)/grt.sha256: $(BUILD_DIR)/5_cts.odb force
+	$(call stamp,$(GRT_INPUTS))
+
+$(BUILD_DIR)/6_grt.odb: $(STAMP_DIR)/grt.sha256
+	$(call timed,6_grt,IN_DB=$(BUILD_DIR)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+
+# detailed routing
 route: $(BUILD_DIR)/6_route.odb
 
-$(STAMP_DIR)/route.sha256: $(BUILD_DIR)/5_cts.odb force
+$(STAMP_DIR)/route.sha256: $(BUILD_DIR)/6_grt.odb force
 	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256
-	$(call timed,6_route,IN_DB=$(BUILD_DIR)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
+	$(call timed,6_route,IN_DB=$(BUILD_DIR)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
 
 # scripted repair of the last violations on the routed database
 eco: $(BUILD_DIR)/7_eco.odb

@@ -1,7 +1,9 @@
 source flow/setup.tcl
+# Eight threads, fixed, so that a run repeats exactly.
+set_thread_count 8
 
 if {$in_db eq ""} {
-  set in_db $build_dir/5_cts.odb
+  set in_db $build_dir/6_grt.odb
 }
 read_db $in_db
 source $rc_script
@@ -10,6 +12,7 @@ read_constraints $sdc_func
 
 set block [ord::get_db_block]
 set start [clock seconds]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/lane_groups.tcl
 
@@ -23,65 +26,13 @@ proc timing_summary {stage} {
   puts [join $lines \n]
   return $lines
 }
-
-# layers
-# TopMetal2 belongs to the chip. Clock nets keep off Metal2, which pin access crowds. With
-# every clock net held to Metal4 and above, the global router was still removing overflow
-# after 50 extra iterations, where Metal3 and above finished in two minutes.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
-
-# global route
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_congestion.rpt -verbose
-estimate_parasitics -global_routing
-set summary [timing_summary global_route]
-
-# repair at global route
-# Legalizing the repairs and rerouting them moved hold at the SRAM inputs by 0.25 ns, so a
-# second round repairs what the first one moved.
-set hold_margin 0.05
-foreach round {1 2} {
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-
-  global_route -start_incremental
-  join_lane_groups $block
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  lappend summary {*}[timing_summary "repair round $round"]
-}
-
-# Detailed routing on a design that misses timing by much more than extraction gives back
-# costs an hour and is thrown away, so the stage stops here instead.
-set setup_floor [env_or ROUTE_SETUP_FLOOR -0.3]
-set hold_floor [env_or ROUTE_HOLD_FLOOR -0.02]
-foreach corner {slow fast} {
-  if {[worst_slack -max -scene $corner] < $setup_floor || [worst_slack -min -scene $corner] < $hold_floor} {
-    write_db $build_dir/6_route_failed.odb
-    error "route: timing at global route is below $setup_floor ns setup or $hold_floor ns hold:\n[join $summary \n]"
-  }
-}
-
-# antennas
-# Ratios estimated on global routes came out up to 50% low against the routed wires, so the
-# repair here works with a margin of 40%.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
-global_route -start_incremental
-join_lane_groups $block
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_antenna.rpt
-check_placement -verbose
-global_connect
+set summary {}
 
 # detailed route
+# The router writes its markers by type after every iteration, so a run that does not
+# converge can be read and stopped early.
 set drc_report $report_dir/6_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
 # Each round of antenna repair reruns the router's first passes, so three rounds at most.
 foreach round {1 2 3} {
