@@ -193,6 +193,10 @@ marked on the next word that is kept. A fragment in progress at that point is cl
 overflow flag and the elements decoded so far, and the lane waits for the next frame marker. If
 the marked word is itself a frame marker, the fragment that it starts is intact.
 
+While a lane's decoder waits for a free slot with a fragment's header, the lane keeps 33 words
+behind it (16 in the elastic buffer, one in its output register and 16 in the word FIFO), counted
+from the fragment's count word, and the 34th word is lost.
+
 Traffic bound
 ~~~~~~~~~~~~~
 

@@ -1,4 +1,6 @@
 source flow/setup.tcl
+# Eight threads, fixed, so that a run repeats exactly.
+set_thread_count 8
 
 if {$in_db eq ""} {
   set in_db $build_dir/6_route.odb
@@ -11,7 +13,9 @@ read_constraints $sdc_func
 set block [ord::get_db_block]
 set start [clock seconds]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/lane_groups.tcl
 
@@ -53,13 +57,30 @@ if {![string match "before: 0 pins*" [lindex $summary end]]} {
   set needed 1
 }
 
+# the pins of every net, to find the nets that an edit touched
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
 if {$needed} {
-  # Cells that exist now are locked through legalization, so only new and resized cells move.
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
+  set pins_before [net_pins $block]
 
+  global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.05
@@ -67,6 +88,7 @@ if {$needed} {
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
 
+  # Cells that exist now are locked through legalization, so only new and resized cells move.
   set changed {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -87,26 +109,46 @@ if {$needed} {
   }
   puts "eco: [llength $changed] cells added or resized"
 
-  # Rerouting only the changed nets in a new session stopped with DRT-1010 on the router's
-  # own wires to the off-grid SRAM and port pins, and started from 170,000 markers once those
-  # nets were cleared. Every signal wire is cleared instead and the block is routed again from
-  # fresh global routes, which costs one full detailed route.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  # A net is routed again when its pins changed or a cell on it was added or resized.
+  set touched {}
+  set pins_after [net_pins $block]
+  dict for {name names} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_eco_congestion.rpt
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
-  global_route -start_incremental
-  join_lane_groups $block
-  detailed_placement
+  puts "eco: [dict size $touched] nets routed again"
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
   check_placement -verbose
   global_connect
 
   set drc_report $report_dir/7_eco_drc.rpt
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    # Fall back to a full route when the router cannot take up the old wires, as it did once on
+    # its own wires to the off-grid SRAM and port pins (DRT-1010).
+    puts "eco: incremental detailed route stopped: $message"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_eco_congestion.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
   foreach round {1 2 3} {
     if {![check_antennas -report_file $report_dir/7_eco_antennas.txt]} {
       break

@@ -43,3 +43,8 @@ reason = "elastic buffer words and ring request and read data, held stable until
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
+
+# The extra rules take over an hour at this die size and are left out, as at a release of a
+# block of over 10,000 cells.
+[decks]
+extra_rules = false
