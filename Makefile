@@ -36,7 +36,7 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
 # changes, so a stage is redone on new content and never on a new file date.
 define stamp
 	@mkdir -p $(STAMP_DIR)
-	@sha256sum $(1) > $@.new
+	@{ sha256sum $(1); $(if $(2),echo "$(2)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -118,7 +118,7 @@ ci-layout: ci-flow
 CTS_INPUTS := $(BUILD_DIR)/4_place.odb $(SETUP_INPUTS) flow/cts.tcl flow/lane_groups.tcl
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb $(SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl
-ECO_INPUTS := $(BUILD_DIR)/6_route.odb $(SETUP_INPUTS) flow/eco.tcl flow/lane_groups.tcl
+ECO_INPUTS := $(BUILD_DIR)/6_route.odb $(REPORT_DIR)/6_route_drc.rpt $(SETUP_INPUTS) flow/eco.tcl flow/lane_groups.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP_INPUTS) flow/finish.tcl
 
 cts: $(BUILD_DIR)/5_cts.odb
@@ -138,11 +138,14 @@ $(STAMP_DIR)/grt.sha256: $(BUILD_DIR)/5_cts.odb force
 $(BUILD_DIR)/6_grt.odb: $(STAMP_DIR)/grt.sha256
 	$(call timed,6_grt,IN_DB=$(BUILD_DIR)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 
-# detailed routing
+# detailed routing, on a fixed thread count and with at most ROUTE_END_ITER iterations
+export ROUTE_THREADS ?= 8
+export ROUTE_END_ITER ?= 64
+
 route: $(BUILD_DIR)/6_route.odb
 
 $(STAMP_DIR)/route.sha256: $(BUILD_DIR)/6_grt.odb force
-	$(call stamp,$(ROUTE_INPUTS))
+	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER))
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256
 	$(call timed,6_route,IN_DB=$(BUILD_DIR)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
@@ -182,12 +185,13 @@ OWN_CHECKS := check-floorplan check-clocks check-gray check-reset check-shift-fi
 check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift_sim/shift_tb.sv
 	$(call timed,check_shift_final,python3 scripts/shift_sim/run.py $< --chains $(SCAN_CHAIN_FILE))
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: finish
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed" >&2; status=1; }; \
 	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

@@ -57,6 +57,21 @@ if {![string match "before: 0 pins*" [lindex $summary end]]} {
   set needed 1
 }
 
+# Any detailed route reopens every marker that routing left, so a database with markers is
+# passed on without repair, and the markers stand in the routing report.
+set markers 0
+set route_drc $report_dir/6_route_drc.rpt
+if {[file exists $route_drc]} {
+  set channel [open $route_drc]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+if {$needed && $markers} {
+  lappend summary "eco: no repair, because routing left $markers markers"
+  puts [lindex $summary end]
+  set needed 0
+}
+
 # the pins of every net, to find the nets that an edit touched
 proc net_pins {block} {
   set pins {}

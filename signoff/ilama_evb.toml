@@ -2,10 +2,14 @@ include = ["signoff/ilama_evb.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# a run on another build: signoff run ... -D build=FOLDER
+[vars]
+build = "build/ilama_evb"
+
 [files]
-synth = "build/ilama_evb/synth.v"
-odb = "build/ilama_evb/final.odb"
-gds = "build/ilama_evb/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
