@@ -138,14 +138,11 @@ $(STAMP_DIR)/grt.sha256: $(BUILD_DIR)/5_cts.odb force
 $(BUILD_DIR)/6_grt.odb: $(STAMP_DIR)/grt.sha256
 	$(call timed,6_grt,IN_DB=$(BUILD_DIR)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 
-# detailed routing, on a fixed thread count and with at most ROUTE_END_ITER iterations
-export ROUTE_THREADS ?= 8
-export ROUTE_END_ITER ?= 64
-
+# detailed routing
 route: $(BUILD_DIR)/6_route.odb
 
 $(STAMP_DIR)/route.sha256: $(BUILD_DIR)/6_grt.odb force
-	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS) ROUTE_END_ITER=$(ROUTE_END_ITER))
+	$(call stamp,$(ROUTE_INPUTS))
 
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256
 	$(call timed,6_route,IN_DB=$(BUILD_DIR)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)

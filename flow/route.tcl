@@ -1,6 +1,6 @@
 source flow/setup.tcl
-# The thread count is fixed, so that a run repeats exactly.
-set_thread_count [env_or ROUTE_THREADS 8]
+# Eight threads, fixed, so that a run repeats exactly.
+set_thread_count 8
 
 if {$in_db eq ""} {
   set in_db $build_dir/6_grt.odb
@@ -32,39 +32,30 @@ set summary {}
 # The router writes its markers by type after every iteration, so a run that does not
 # converge can be read and stopped early.
 set drc_report $report_dir/6_route_drc.rpt
-set end_iteration [env_or ROUTE_END_ITER 64]
-detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -drc_report_iter_step 1 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
-proc router_violations {drc_report} {
-  if {![file exists $drc_report]} {
-    return 0
-  }
-  set channel [open $drc_report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-# Each round of antenna repair reruns the router's first passes, so three rounds at most, and
-# none while the router leaves markers, since a round would then repeat every iteration.
+# Each round of antenna repair reruns the router's first passes, so three rounds at most.
 foreach round {1 2 3} {
-  if {[router_violations $drc_report] || ![check_antennas -report_file $report_dir/6_route_antennas.txt]} {
+  if {![check_antennas -report_file $report_dir/6_route_antennas.txt]} {
     break
   }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   join_lane_groups $block
   check_placement -verbose
   global_connect
-  detailed_route -output_drc $drc_report -droute_end_iter $end_iteration -verbose 1
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
-# A route with markers left is still written, so that the layout can be streamed and judged
-# by sign-off, and the markers stand in the report.
-set violations [router_violations $drc_report]
+set violations 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
 set antennas [check_antennas -report_file $report_dir/6_route_antennas.txt]
-lappend summary "detailed route: $violations router violations and $antennas antenna violations after at most $end_iteration iterations"
 if {$violations || $antennas} {
-  puts "WARNING route: $violations router violations and $antennas antenna violations remain"
+  write_db $build_dir/6_route_failed.odb
+  error "route: $violations router violations and $antennas antenna violations remain"
 }
 
 # The database and DEF are written before any extraction, which drops the router's patches.
