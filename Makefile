@@ -28,7 +28,7 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) $(SETUP_INPUTS) flow/floorplan.tcl flow/sca
 PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP_INPUTS) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/lane_groups.tcl
 
-.PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture early model ci-flow \
+.PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
         ci ci-function ci-layout \
         cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff clean force
 
@@ -93,6 +93,10 @@ early: $(BUILD_DIR)/4_place.odb
 picture: $(BUILD_DIR)/4_place.odb
 	IN_DB=$< openroad -python -exit scripts/layout_picture.py
 
+# final.odb stands for the GDS that the finish stage writes beside it
+picture-routed: $(BUILD_DIR)/final.odb
+	$${PYTHON_EXE:-python3} scripts/routed_picture.py $(BUILD_DIR)/final.gds $(REPORT_DIR)/routed.png
+
 check-reset: $(SYNTH_NETLIST) scripts/reset_sim/run.py scripts/reset_sim/reset_tb.sv
 	$(call timed,check_reset,python3 scripts/reset_sim/run.py $<)
 
@@ -147,11 +151,12 @@ $(STAMP_DIR)/route.sha256: $(BUILD_DIR)/6_grt.odb force
 $(BUILD_DIR)/6_route.odb: $(STAMP_DIR)/route.sha256
 	$(call timed,6_route,IN_DB=$(BUILD_DIR)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
 
-# scripted repair of the last violations on the routed database
+# scripted repair of the last violations on the routed database; ECO_REPAIR=0 passes it on
+export ECO_REPAIR ?= 1
 eco: $(BUILD_DIR)/7_eco.odb
 
 $(STAMP_DIR)/eco.sha256: $(BUILD_DIR)/6_route.odb force
-	$(call stamp,$(ECO_INPUTS))
+	$(call stamp,$(ECO_INPUTS),ECO_REPAIR=$(ECO_REPAIR))
 
 $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/eco.sha256
 	$(call timed,7_eco,IN_DB=$(BUILD_DIR)/6_route.odb OUT_DB=$@ $(OPENROAD) flow/eco.tcl)

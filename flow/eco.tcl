@@ -66,6 +66,11 @@ if {[file exists $route_drc]} {
   set markers [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
+if {$needed && ![env_or ECO_REPAIR 1]} {
+  lappend summary "eco: no repair, because ECO_REPAIR is 0"
+  puts [lindex $summary end]
+  set needed 0
+}
 if {$needed && $markers} {
   lappend summary "eco: no repair, because routing left $markers markers"
   puts [lindex $summary end]
