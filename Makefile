@@ -30,7 +30,7 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
         ci ci-function ci-layout \
-        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff clean force
+        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage is redone on new content and never on a new file date.
@@ -189,12 +189,11 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: finish
-	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed" >&2; status=1; }; \
-	done; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j 6 $(OWN_CHECKS) signoff-run
+
+# the sign-off command itself, with the own checks beside it
+signoff-run: $(BUILD_DIR)/final.odb
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
