@@ -45,7 +45,11 @@ proc violations {stage} {
   return $lines
 }
 
-extract 7_eco_before
+# The route stage's parasitics stand for the routed database, which is not extracted again here,
+# because extraction drops the router's patches from the database in memory.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $in_db]_$corner.spef
+}
 set summary [violations before]
 set needed 0
 foreach corner {slow fast} {
@@ -193,10 +197,15 @@ if {$needed} {
   }
 }
 
+# an unrepaired database passes on unchanged
 if {$out_db eq ""} {
   set out_db $build_dir/7_eco.odb
 }
-write_db $out_db
+if {$needed} {
+  write_db $out_db
+} else {
+  file copy -force $in_db $out_db
+}
 puts "eco: [expr {[clock seconds] - $start}] s"
 
 # reports
