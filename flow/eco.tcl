@@ -205,6 +205,7 @@ if {$needed} {
   write_db $out_db
 } else {
   file copy -force $in_db $out_db
+  file mtime $out_db [clock seconds]
 }
 puts "eco: [expr {[clock seconds] - $start}] s"
 

@@ -12,6 +12,10 @@ set start [clock seconds]
 # Decap cells are left out, because they break M1.b next to routed Metal1.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
+
+# The supply rules are set again, because a database read back from DEF has none.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 if {$out_db eq ""} {
