@@ -91,10 +91,43 @@ wires. The records below the table explain the runs that decided something.
      -
      -
 
+   * - R3
+     - ``87f4919``
+     - global route, repaired
+     - -0.005
+     - -0.005
+     - +0.051 (fast)
+     - 0
+     -
+     -
+     -
+   * - R4
+     - ``87f4919``
+     - detailed route, extracted
+     - -0.207
+     - -0.489
+     - +0.014 (fast)
+     - 0
+     - 0
+     -
+     - 1.201
+   * - F1
+     - ``c33de02``
+     - GDS and ``make signoff``
+     - -0.233
+     - -0.677
+     - +0.019 (fast)
+     - 0
+     - 264 (deck)
+     - 
+     - 1.201
+
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
+From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's from ``signoff`` (worst
+of both modes and three corners for hold).
 Overflow is a global-route estimate, which placement does not run; DRC is not run before
 routing.
 
@@ -106,3 +139,4 @@ Records
 
    trial_netlist
    first_pass
+   routed_pass

@@ -71,8 +71,8 @@ at 60% with 27,388 markers after another 24 minutes when the session ended and t
    [INFO DRT-0267] cpu time = 02:54:17, elapsed time = 00:49:16, memory = 4254.15 (MB), peak = 4495.41 (MB)
        Completing 60% with 27388 violations.
 
-The markers were not read by type. The run is to be repeated from ``build/ilama_evb/5_cts.odb``
-with ``make route``, and the marker types read after its first iteration.
+The markers were not read by type. Run R4 repeated the route on eight threads from a new global
+route.
 
 Own checks on the placed database (P2)
 --------------------------------------
@@ -81,5 +81,5 @@ Own checks on the placed database (P2)
 ``make check-shift`` on the placed database: all 13 chains shift two random patterns with no
 wrong bit (9,872 flops, seed 1, 87 s).
 
-Not run yet: a finished detailed route, the ECO stage, GDS, the full ``signoff`` run in both
-modes at both corners, and the IR-drop check.
+The repeated detailed route, the GDS and the full ``signoff`` run are recorded in the first
+pass to GDS and sign-off (runs R3, R4, E1 and F1).
