@@ -107,3 +107,9 @@ max = 24.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: standard cells after scan (1.000 mm2) and the eight macros at 52%
+# starting utilization, 1.6:1, in a 2,685.12 x 1,678.32 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4506500
