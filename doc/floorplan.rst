@@ -3,9 +3,11 @@ Floorplan
 
 ILAMA-EVB is placed as one flat block. Its eight event-buffer macros stand in one row along the
 south edge, between the lane and event pins and the logic that reads them, and every lane's
-clock domain sits in a strip under its own pair of macros. The decoders, fragment writers, slot
-tables, event builder, ring and configuration registers are placed north of the row and in its
-centre channel. The floorplan is built by ``flow/floorplan.tcl``, the power grid by
+clock domain sits in a strip under its own pair of macros. Each lane's word FIFO, decoder,
+fragment writer, slot table and event buffer control sit in a region above the same pair, so
+lanes 0 and 1 fill the west half of the north logic and lanes 2 and 3 the east half. The event
+builder, output stage, ring and configuration registers are placed in the centre channel and the
+band above it. The floorplan is built by ``flow/floorplan.tcl``, the power grid by
 ``flow/pdn.tcl`` and placement by ``flow/place.tcl``. ``scripts/check_floorplan.tcl`` holds the
 placed design to the figures below.
 
@@ -60,15 +62,17 @@ east side, and ``u_high`` stands east in R270 with its pins on its west side. Th
 face the pair's own channel, which holds the read-data capture flops, the tie cells of the unused
 macro inputs and the drivers of the address and write-data pins.
 
-The backs of neighbouring pairs stand 1.03 um apart, the first position on the site grid at least
-1 um from the neighbour. The kit's rule deck finds nothing at the backs of a pair either at this
-distance or abutted, so the gap only keeps every macro origin on the grid. Lanes 0 and 1 are
+The backs of neighbouring pairs stand 3.43 um apart, the first position on the site grid at least
+3 um from the neighbour. The macros' n-wells reach their outline, and the kit's rule NW.b1 wants
+1.8 um of p-well between two n-wells on different nets. At the first gap of 1.03 um the deck
+found 132 markers along each of the two backs (run F1), so the gap now clears the rule by
+1.6 um. Lanes 0 and 1 are
 placed from the west core edge and lanes 2 and 3 from the east core edge (the east macro ends
 0.07 um inside the core edge, on the site grid), and the centre channel between lanes 1 and 2
 takes the remaining width.
 
-Every macro origin lies on the site grid in x and on the row grid in y. The row starts 120.96 um
-(32 rows) above the core's south edge, so that macros and strip fill the south 806.45 um of the
+Every macro origin lies on the site grid in x and on the row grid in y. The row starts 143.64 um
+(38 rows) above the core's south edge, so that macros and strip fill the south 829.13 um of the
 core.
 
 .. list-table::
@@ -87,12 +91,12 @@ core.
      - 4 x 100.39 um
      - 100 um, rounded up to the site grid
    * - Backs of pairs
-     - 2 x 1.03 um
-     - 2 x 1.03 um
-     - At least 1 um, on the site grid
+     - 2 x 3.43 um
+     - 2 x 3.43 um
+     - At least 3 um, on the site grid
    * - Centre channel
      - 341.83 um
-     - 457.03 um
+     - 457.99 um
      - The rest of the core width
 
 The stage stops when the centre channel would fall below 200 um, since the output FIFO and the
@@ -107,16 +111,27 @@ of two pairs. The ends carry no pins, so the 2 um there only keep cells off the 
 leave the strip below as tall as the rows allow.
 
 Each lane's clock domain is held in an exclusive region under its own pair: the strip from the
-core's south edge to the last row below the macro keep-out (117.18 um, 31 rows), as wide as the
+core's south edge to the last row below the macro keep-out (139.86 um, 37 rows), as wide as the
 pair (539.93 um). Its members are the lane-clocked flops, every instance of the lane's elastic
 buffer (including its core-side read pointer and synchronizers), and any logic whose inputs all
 come from that lane or whose loads are all in that lane. This keeps the lane clock tree short,
-which the lane inputs' 1.5 ns of hold margin needs. The plan put the strips at about 60% full. The
-lane domains came out larger (about 42,000 um2 each after scan, of which 20,800 um2 are the elastic
-buffer's flops), so they fill 64 to 67% of their strips at the floorplan and 68 to 71% once placed.
-A strip must stay at or below 75%. During placement, port buffers and repair buffers whose loads
-all lie in one lane join that lane's region, so that legalization does not push them out of the
-strip.
+which the lane inputs' 1.5 ns of hold margin needs. Each lane domain takes about 42,000 um2 after
+scan, of which 20,800 um2 are the elastic buffer's flops, and fills 56 to 58% of its strip at the
+floorplan. A strip must stay at or below 75%. At the first strip height of 117.18 um the strips
+were 64 to 67% full and held the densest markers of the router's first pass (run R4), so the
+macro row was raised by six rows.
+
+Each lane's core-clocked units (word FIFO, decoder, fragment writer, slot table and event buffer
+control) are held in a second exclusive region above the same pair, as wide as the pair and
+starting at the first row above the macro keep-out. The members are found the same way as for the
+strips, from the flops of those units by name and the logic that only they feed or only feed
+them. All four north regions take the height that puts the largest of them at 50% full at the
+floorplan (612.36 um, about 166,000 um2 of cells in 330,632 um2). That leaves a band of about
+170 um along the north edge and the centre column above the centre channel outside every region,
+and the event builder, output stage, configuration registers, ring node and the buffers that
+serve more than one region are placed there. During placement, port buffers and repair buffers
+whose loads all lie in one region join that region, so that legalization does not push them out
+of it.
 
 The 256 read-data capture flops of the event buffers are fixed by the floorplan, each on the first
 site beside its own ``B_DOUT`` pin in the row of that pin. ``B_DOUT`` is valid 6.6 ns after the
@@ -129,9 +144,21 @@ pin. Their pins are closer together than a scan flop is wide, so the registers a
 as many rows as that needs (three at the measured pin pitch of 5.76 um). Left to the placer, they
 were drawn up to 130 um into the centre channel by the output FIFO in one of two runs.
 
-No other region is used and no other cell is fixed. The ``evt_ready`` logic, the output FIFO, the
-word FIFOs and the north logic are left to the placer. No soft blockage or density cap is set in
-the channel mouths, since global routing of the placed design showed no overflow there.
+Every macro input that logic drives has a buffer (``sg13g2_buf_2``) of its own, fixed on the first
+free site beside the pin in the row of that pin, after the capture flops. The wire from the
+buffer to the pin is then under 30 um, so the pin's slew limit of 0.595 ns at the slow corner is
+met with margin, and the long wire from the logic up the channel is driven into a standard-cell
+input with the library's limit. In run F1 the address and write-data pins were driven from the
+channel mouths, and 22 of them missed the limit by up to 0.22 ns. Repair may widen a fixed
+cell to the largest size of its kind, and a wider cell grows to the east. Every cell fixed beside
+a pin therefore keeps that much room on its east side (9.60 um for a buffer, one site for a flop),
+so that it stays in its row and clear of its neighbour. The buffers cannot be marked dont_touch,
+because the resizer then stops with an error when it buffers the net that feeds one. Clock pins
+are left to the clock tree and constant pins to tie cells.
+
+No other cell is fixed. The ``evt_ready`` logic and the output FIFO are left to the placer. No
+soft blockage or density cap is set in the channel mouths, since global routing of the placed
+design showed no overflow there.
 
 Pins
 ----
@@ -218,12 +245,25 @@ pitch. TopMetal2 over the block belongs to the chip and the block draws nothing 
 Placement
 ---------
 
-Global placement runs timing driven with the functional constraints, at a target density of 0.70
-and without cell padding, which would fill the lane strips beyond 90% in the placer's view. The
-timing-driven mode works with the scan flops in place, because each one shifts its own output
-until the chains are stitched by location after global placement (``flow/scan_stitch.tcl``). The
-ports are then buffered, the design is repaired for slew, capacitance and fanout, and the cells
-are legalized. The timing report at the slow corner goes to ``4_place_timing.txt`` in the
+Global placement runs timing driven with the functional constraints and without cell padding. The
+target density follows the fullest region, a lane strip at 58%, with six points of room for the
+repair buffers, which gives 0.64. The north regions are half full, so their cells spread over
+about four fifths of each, and the logic outside the regions is held to the same density near
+the centre. At the first target of 0.70, on a core whose free area the cells fill to about a
+third, the north logic was packed into dense islands around the event builder and the northern
+quarter of the die stayed empty (run F1).
+
+The timing-driven mode works with the scan flops in place, because each one shifts its own output
+until the chains are stitched by location after global placement (``flow/scan_stitch.tcl``).
+Synthesis and the floorplan give every constant input a tie cell of its own (6,778 of them, one
+for each flop without a reset and for each unused macro input). After global placement the loads
+of one region within one 30 um square share a tie cell, up to the library's fanout limit of 8,
+which leaves 1,509. The ports are then buffered, the design is repaired for slew, capacitance and
+fanout, and the cells are legalized. Every stage's repair holds each net to 1.0 ns of slew, 40%
+of the library's 2.507 ns, so that the reset and scan-enable fanouts are built as buffer trees
+inside their regions instead of long nets from a small gate (in run F1 an ``sg13g2_o21ai_1``
+drove the lane 0 core reset at 2.27 ns).
+The timing report at the slow corner goes to ``4_place_timing.txt`` in the
 report folder. The stage stops on an
 illegal placement, a macro that is not fixed, off the site and row grid, outside the core or on
 another macro, a supply pin on no net, a supply net that fails ``check_power_grid``, or an
@@ -253,8 +293,11 @@ Floorplan check
        each under its part of the row, ``core_clk`` within 1% of the north centre
    * - Capture flops
      - Each of the 256 ``B_DOUT`` loads is a flop within 30 um of its pin
+   * - Macro inputs
+     - Every macro input that logic drives is driven from within 30 um of its pin
    * - Lane regions
-     - Four regions, each at most 75% full, no member outside its region
+     - Eight regions (four lane strips and four north regions), each at most 75% full, no member
+       outside its region
    * - Output registers
      - The register behind every event output lies under the centre channel and south of the
        macro row

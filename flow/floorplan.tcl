@@ -75,8 +75,12 @@ set sram [[lindex $macros 0] getMaster]
 set macro_width [um [$sram getHeight]]
 set macro_height [um [$sram getWidth]]
 set pair_channel 100.0
-set back_gap 1.0
-set strip_height 120.0
+# The macros' n-wells reach their outline, so the backs of two pairs stand apart by more than
+# the 1.8 um of p-well that rule NW.b1 wants between n-wells on different nets.
+set back_gap 3.0
+# At 120 um the lane strips were 69% full at the floorplan and the router's first pass left
+# its densest markers in them (run R4), so they are made 20 um taller.
+set strip_height 140.0
 
 proc snap_up {value origin grid} {
   return [expr {$origin + ceil(($value - $origin) / $grid - 1e-9) * $grid}]
@@ -111,8 +115,9 @@ foreach inst $macros {
   set pair_x0($lane) $low_x($lane)
   set pair_x1($lane) [expr {$high_x($lane) + $macro_width}]
 }
-puts [format "floorplan: macro row y %.2f to %.2f, pair channel %.2f um, centre channel %.2f um" \
-  $macro_y [expr {$macro_y + $macro_height}] [expr {$high_x(0) - $low_x(0) - $macro_width}] $centre_channel]
+puts [format "floorplan: macro row y %.2f to %.2f, pair channel %.2f um, backs %.2f um, centre channel %.2f um" \
+  $macro_y [expr {$macro_y + $macro_height}] [expr {$high_x(0) - $low_x(0) - $macro_width}] \
+  [expr {$low_x(1) - $high_x(0) - $macro_width}] $centre_channel]
 
 # keep-outs
 # the pin sides need room for the router, the ends only a gap for the rule deck
@@ -133,10 +138,45 @@ proc fix_cell {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
+# cells beside a macro pin fill its row outwards from the keep-out
+# Repair may widen a fixed cell to the largest size of its kind, which grows to the east. Each
+# cell keeps that much room on its east side, so that it neither leaves its row nor runs into
+# its neighbour.
+proc growth {master} {
+  if {![regexp {^(.*_)\d+$} [$master getName] -> family]} {
+    return 0.0
+  }
+  set widest [$master getWidth]
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^${family}\\d+\$" [$other getName]]} {
+        set widest [expr {max($widest, [$other getWidth])}]
+      }
+    }
+  }
+  return [um [expr {$widest - [$master getWidth]}]]
+}
+
+proc beside_pin {macro iterm inst} {
+  global used_x core_x0 core_y0 row_height site_width halo_side
+  set box [$macro getBBox]
+  set y [snap_down [um [lindex [$iterm getAvgXY] 2]] $core_y0 $row_height]
+  set key "[$macro getName] $y"
+  set offset [expr {[info exists used_x($key)] ? $used_x($key) : 0.0}]
+  set width [um [[$inst getMaster] getWidth]]
+  set room [growth [$inst getMaster]]
+  if {[$macro getOrient] eq "R90"} {
+    set x [snap_up [expr {[um [$box xMax]] + $halo_side + $offset}] $core_x0 $site_width]
+    set used_x($key) [expr {$x + $width + $room - [um [$box xMax]] - $halo_side}]
+  } else {
+    set x [snap_down [expr {[um [$box xMin]] - $halo_side - $offset - $width - $room}] $core_x0 $site_width]
+    set used_x($key) [expr {[um [$box xMin]] - $halo_side - $x}]
+  }
+  fix_cell $inst $x $y
+}
+
 set captured 0
 foreach macro $macros {
-  set box [$macro getBBox]
-  set pins_east [expr {[$macro getOrient] eq "R90"}]
   foreach iterm [$macro getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
@@ -146,18 +186,41 @@ foreach macro $macros {
       if {![$load isInputSignal] || [[$flop getMaster] isBlock] || ![[$flop getMaster] isSequential]} {
         continue
       }
-      set y [snap_down [um [lindex [$iterm getAvgXY] 2]] $core_y0 $row_height]
-      if {$pins_east} {
-        set x [snap_up [expr {[um [$box xMax]] + $halo_side}] $core_x0 $site_width]
-      } else {
-        set x [snap_down [expr {[um [$box xMin]] - $halo_side - [um [[$flop getMaster] getWidth]]}] $core_x0 $site_width]
-      }
-      fix_cell $flop $x $y
+      beside_pin $macro $iterm $flop
       incr captured
     }
   }
 }
 puts "floorplan: $captured capture flops fixed beside their macro pins"
+
+# macro input buffers
+# Every macro input that logic drives gets its own buffer on the first free site beside the
+# pin, so that the wire from the channel into the pin stays short and within the macro's
+# 0.595 ns slew limit. Clock pins are left to the clock tree and constant pins to tie cells.
+set pin_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set buffered 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set name "macro_input_buffer_$buffered"
+    set buffer [odb::dbInst_create $block $pin_buffer $name]
+    set pin_net [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    beside_pin $macro $iterm $buffer
+    incr buffered
+  }
+}
+puts "floorplan: $buffered macro input buffers fixed beside their pins"
 
 # pins
 set pin_length 1.0
@@ -229,31 +292,44 @@ foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
   repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */$port] 0]
 }
 
-# lane domains
+# lane domains and lane logic
+# A lane's clock domain lives in a strip under its macro pair. Its core-clocked units (word
+# FIFO, decoder, fragment writer, slot table and event buffer control) live in a region above
+# the same pair, so that the lane's own paths stay short and the shared logic keeps the centre.
+proc unit_domain {name} {
+  if {[regexp {^g_lane\\?\[(\d)\\?\]\.u_(word_fifo|decoder|writer|slot_table|event_buffer)\.} $name -> lane]} {
+    return north$lane
+  }
+  return core
+}
+
 proc domain_of_seed {inst} {
   set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    return core
+  }
   if {[regexp {^g_lane\\?\[(\d)\\?\]\.u_elastic_buffer\.} $name -> lane]} {
-    return $lane
+    return lane$lane
   }
   set property [odb::dbStringProperty_find $inst scan_domain]
   if {$property ne "NULL"} {
     if {[regexp {^lane(\d)_clk$} [$property getValue] -> lane]} {
-      return $lane
+      return lane$lane
     }
-    return core
+    return [unit_domain $name]
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [regexp {^lane(\d)_clk$} [$net getName] -> lane]} {
-        return $lane
+        return lane$lane
       }
     }
   }
-  return core
+  return [unit_domain $name]
 }
 
-# a cell joins a lane when it is fed only from that lane or feeds only that lane, through logic
+# a cell joins a domain when it is fed only from that domain or feeds only that domain
 proc cone_domains {inst direction} {
   global seed_domain cone_memo
   set key "[$inst getId]$direction"
@@ -275,7 +351,7 @@ proc cone_domains {inst direction} {
         continue
       }
       if {[regexp {^lane(\d)_} [$bterm getName] -> lane]} {
-        lappend domains $lane
+        lappend domains lane$lane
       } else {
         lappend domains core
       }
@@ -306,17 +382,12 @@ proc cone_domains {inst direction} {
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
+  if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] eq "FIRM"} {
     set seed_domain([$inst getId]) [domain_of_seed $inst]
   }
 }
-foreach lane {0 1 2 3} {
-  set region [odb::dbRegion_create $block lane$lane]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $pair_x0($lane)] [dbu $core_y0] \
-    [dbu $pair_x1($lane)] [dbu [snap_down [expr {$macro_y - $halo_end}] $core_y0 $row_height]]
-  set group($lane) [odb::dbGroup_create $region lane$lane]
-}
+set domain_area [dict create]
+set members [dict create]
 foreach inst [$block getInsts] {
   set id [$inst getId]
   if {[info exists seed_domain($id)]} {
@@ -332,19 +403,47 @@ foreach inst [$block getInsts] {
     }
   }
   if {$domain ne "core"} {
-    $group($domain) addInst $inst
+    set master [$inst getMaster]
+    dict lappend members $domain $inst
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[dict exists $domain_area $domain]} {
+      set area [expr {$area + [dict get $domain_area $domain]}]
+    }
+    dict set domain_area $domain $area
   }
 }
+
+# The north regions start above the macro keep-out and are sized so that their cells fill
+# them as full as the lane strips, all four to the height of the largest. Sized to 50% in run
+# P3, the placer's filler cells gathered in the middle of each region and pushed the logic to
+# its corners.
+set north_fill 0.58
+set north_y0 [snap_up [expr {$macro_y + $macro_height + $halo_end}] $core_y0 $row_height]
+set north_height 0.0
 foreach lane {0 1 2 3} {
-  set area 0.0
-  foreach inst [$group($lane) getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set width [expr {$pair_x1($lane) - $pair_x0($lane)}]
+  set north_height [expr {max($north_height, [dict get $domain_area north$lane] / ($north_fill * $width))}]
+}
+set north_y1 [snap_up [expr {$north_y0 + $north_height}] $core_y0 $row_height]
+if {$north_y1 > [um [$core yMax]]} {
+  error [format "floorplan: north regions would end at %.1f um, above the core" $north_y1]
+}
+foreach lane {0 1 2 3} {
+  set box(lane$lane) [list $pair_x0($lane) $core_y0 $pair_x1($lane) [snap_down [expr {$macro_y - $halo_end}] $core_y0 $row_height]]
+  set box(north$lane) [list $pair_x0($lane) $north_y0 $pair_x1($lane) $north_y1]
+}
+foreach domain [lsort [dict keys $members]] {
+  set region [odb::dbRegion_create $block $domain]
+  $region setRegionType EXCLUSIVE
+  lassign $box($domain) x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $domain]
+  foreach inst [dict get $members $domain] {
+    $group addInst $inst
   }
-  set box [lindex [[$group($lane) getRegion] getBoundaries] 0]
-  set region_area [expr {[um [$box getDX]] * [um [$box getDY]]}]
-  puts [format "floorplan: lane %d region %.0f um2, %d cells, %.1f%% full" \
-    $lane $region_area [llength [$group($lane) getInsts]] [expr {100.0 * $area / $region_area}]]
+  puts [format "floorplan: region %s %.0f um2, %d cells, %.1f%% full" $domain \
+    [expr {($x1 - $x0) * ($y1 - $y0)}] [llength [dict get $members $domain]] \
+    [expr {100.0 * [dict get $domain_area $domain] / (($x1 - $x0) * ($y1 - $y0))}]]
 }
 
 if {$out_db eq ""} {

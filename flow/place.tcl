@@ -9,11 +9,32 @@ read_constraints $sdc_func
 
 set block [ord::get_db_block]
 set start [clock seconds]
+
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # global placement
-set place_density 0.70
-global_placement -density $place_density -timing_driven
+# The target density follows the fullest region with three points of room. The regions are
+# sized to the same fill, so the placer's filler cells, which gather in the middle of a region,
+# take little room and the logic spreads over the whole of it. With eight points of room in
+# run P3 the logic of each north region was pushed to its four corners.
+set fullest 0.0
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set area 0.0
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set fullest [expr {max($fullest, $area / ([$box getDX] * double([$box getDY])))}]
+}
+set place_density [expr {ceil(($fullest + 0.03) * 100) / 100.0}]
+puts [format "place: fullest region %.1f%%, target density %.2f" [expr {100 * $fullest}] $place_density]
+# Timing-driven placement left the east regions' logic in their four corners around an empty
+# middle (run P3, 10 ns of setup lost in lane 2), where plain placement fills every region
+# evenly (run P4). Setup is repaired from the clock-tree stage on.
+global_placement -density $place_density
 
 # scan chains, stitched by location
 if {[file exists flow/scan_stitch.tcl]} {
@@ -21,6 +42,67 @@ if {[file exists flow/scan_stitch.tcl]} {
 } else {
   puts "place: flow/scan_stitch.tcl not found, scan chains are left unstitched"
 }
+
+# tie cells
+# The floorplan gives every constant input a tie cell of its own. Loads of one group within
+# one 30 um square share a tie cell, up to the library's fanout limit of 8.
+proc share_ties {block} {
+  set bin [expr {30 * [$block getDbUnitsPerMicron]}]
+  set fanout 8
+  set before 0
+  set after 0
+  foreach master_name {sg13g2_tiehi sg13g2_tielo} {
+    set master [[ord::get_db] findMaster $master_name]
+    set port [expr {$master_name eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set loads [dict create]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master} {
+        continue
+      }
+      incr before
+      set net [[$inst findITerm $port] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} {
+            continue
+          }
+          lassign [$iterm getAvgXY] ok x y
+          set group [[$iterm getInst] getGroup]
+          set key [list [expr {$group eq "NULL" ? "" : [$group getName]}] [expr {$x / $bin}] [expr {$y / $bin}]]
+          dict lappend loads $key [list $x $y $iterm]
+        }
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+    }
+    dict for {key members} $loads {
+      set members [lsort -integer -index 0 $members]
+      for {set first 0} {$first < [llength $members]} {incr first $fanout} {
+        set chunk [lrange $members $first [expr {$first + $fanout - 1}]]
+        set name "tie_${master_name}_$after"
+        set tie [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm $port] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $chunk {
+          lassign $member x y iterm
+          $iterm connect $net
+          incr sum_x $x
+          incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+        $tie setPlacementStatus PLACED
+        if {[lindex $key 0] ne ""} {
+          [$block findGroup [lindex $key 0]] addInst $tie
+        }
+        incr after
+      }
+    }
+  }
+  puts "place: $before tie cells shared as $after"
+}
+share_ties $block
 
 # repair
 estimate_parasitics -placement

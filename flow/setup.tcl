@@ -55,6 +55,54 @@ foreach corner {slow fast} {
 # wire parasitics, to be sourced once the design is loaded
 set rc_script $platform_dir/setRC.tcl
 
+# routing resources
+# TopMetal2 belongs to the chip. Clock nets keep off Metal2, which pin access crowds. With
+# every clock net held to Metal4 and above, the global router was still removing overflow
+# after 50 extra iterations, where Metal3 and above finished in two minutes. Run R2, with 0.3
+# on Metal2 to Metal5, ended the first detailed-routing iteration with 38,176 markers after
+# 49 minutes, so less Metal2 and Metal3 in the global routes moves the long wires up and
+# leaves those tracks to pin access. Over the macros only Metal5 runs east to west, between
+# the via stacks of the macro grid, and its shorts there were the last markers to clear in run
+# R4, so the global routes keep a fifth of it there.
+proc set_routing_resources {block} {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set_global_routing_region_adjustment [list [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {[$box yMax] / double($dbu)}]] -layer Metal5 -adjustment 0.8
+    }
+  }
+}
+
+# Routed parasitics are taken as sign-off takes them: one extraction with the kit's rules and
+# its cut resistances, then the capacitance unit scaled by 1.12 for the slow corner and by
+# 0.88 for the fast one. Resistance is the same at both.
+proc extract_corners {prefix} {
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef ${prefix}_typ.spef
+  set channel [open ${prefix}_typ.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled]} {
+      error "extract: no capacitance unit line in ${prefix}_typ.spef"
+    }
+    set channel [open ${prefix}_$corner.spef w]
+    puts -nonewline $channel $scaled
+    close $channel
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
 # Read a mode's constraints and stop on anything that leaves a path untimed or timed
 # falsely: a name that matches nothing, an endpoint without a constraint, an unclocked
 # register, a loop, or a path between two clocks that no maximum delay bounds. The
@@ -95,4 +143,8 @@ proc read_constraints {sdc} {
   if {[llength $crossings]} {
     error "$sdc leaves clock crossings without a bound:\n[join $crossings \n]"
   }
+
+  # Repair holds every net to 1.0 ns, 40% of the library's 2.507 ns at the slow corner, so
+  # that the reset and enable fanouts are built as buffer trees rather than one long net.
+  set_max_transition 1.0 [current_design]
 }

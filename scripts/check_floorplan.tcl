@@ -20,6 +20,7 @@ set pair_channel 100.0
 set channel_tolerance 1.0
 set lane_fill_limit 75.0
 set capture_distance 30.0
+set input_buffer_distance 45.0
 set top_layer TopMetal1
 
 set results {}
@@ -268,6 +269,38 @@ if {[llength $capture_far]} {
 }
 result capture_flops [expr {$capture_count == 256 && [llength $capture_far] == 0}] $detail
 
+# macro input drivers beside their pins
+set driven_count 0
+set driven_far {}
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend driven_far "[$inst getName]/[[$iterm getMTerm] getName] undriven"
+      continue
+    }
+    if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] -> pin_x pin_y
+    set dbox [[$driver getInst] getBBox]
+    set distance [um [expr {abs(([$dbox xMin] + [$dbox xMax]) / 2 - $pin_x) + abs(([$dbox yMin] + [$dbox yMax]) / 2 - $pin_y)}]]
+    incr driven_count
+    if {$distance > $input_buffer_distance} {
+      lappend driven_far [format "%s/%s at %.0f um" [$inst getName] [[$iterm getMTerm] getName] $distance]
+    }
+  }
+}
+set detail [format "%d macro inputs driven from within %.0f um" $driven_count $input_buffer_distance]
+if {[llength $driven_far]} {
+  set detail "[llength $driven_far] far: [join [lrange $driven_far 0 4] {, }]"
+}
+result macro_inputs [expr {$driven_count > 0 && [llength $driven_far] == 0}] $detail
+
 # lane strips and the output registers
 set lane_details {}
 set lane_ok 1
@@ -291,7 +324,7 @@ foreach region [$block getRegions] {
   }
   lappend lane_details [format "%s %.0f%%" [$region getName] $fill]
 }
-result lane_regions [expr {$lane_ok && [llength $lane_details] == 4}] [join $lane_details ", "]
+result lane_regions [expr {$lane_ok && [llength $lane_details] == 8}] [join $lane_details ", "]
 
 set macro_y0 [um [$core yMax]]
 foreach inst $macros {
