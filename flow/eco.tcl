@@ -12,24 +12,12 @@ read_constraints $sdc_func
 
 set block [ord::get_db_block]
 set start [clock seconds]
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_resources $block
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/lane_groups.tcl
 
-# The slow corner takes the extracted values 11% up and the fast corner 11% down.
 proc extract {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $build_dir/${name}_slow.spef
-  adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-  write_spef $build_dir/${name}_fast.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/${name}_$corner.spef
-  }
+  extract_corners $::build_dir/$name
 }
 
 proc violations {stage} {

@@ -28,17 +28,7 @@ proc timing_summary {stage} {
   return $lines
 }
 
-# layers
-# TopMetal2 belongs to the chip. Clock nets keep off Metal2, which pin access crowds. With
-# every clock net held to Metal4 and above, the global router was still removing overflow
-# after 50 extra iterations, where Metal3 and above finished in two minutes.
-set_routing_layers -signal Metal2-TopMetal1 -clock Metal3-TopMetal1
-# Run R2, with 0.3 on Metal2 to Metal5, ended the first detailed-routing iteration with 38,176
-# markers after 49 minutes, where pin access crowds Metal2. Less Metal2 and Metal3 in the
-# global routes moves the long wires up and leaves those tracks to pin access.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_routing_resources $block
 
 # global route
 pin_access
@@ -78,9 +68,10 @@ foreach corner {slow fast} {
 }
 
 # antennas
-# Ratios estimated on global routes came out up to 50% low against the routed wires, so the
-# repair here works with a margin of 40%.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 40
+# Ratios estimated on global routes came out up to 50% low against the routed wires, and a
+# margin of 40% left 138 violations after detailed routing in run R4, each round of repair
+# there costing a full reroute. The repair here works with a margin of 60%.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 60
 global_route -start_incremental
 join_lane_groups $block
 detailed_placement

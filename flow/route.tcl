@@ -34,7 +34,8 @@ set summary {}
 set drc_report $report_dir/6_route_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 1 -verbose 1
 
-# Each round of antenna repair reruns the router's first passes, so three rounds at most.
+# Each round of antenna repair reruns the router's first passes, so three rounds at most. A
+# round writes its markers apart, so that the first route's reports per iteration stay.
 foreach round {1 2 3} {
   if {![check_antennas -report_file $report_dir/6_route_antennas.txt]} {
     break
@@ -43,6 +44,7 @@ foreach round {1 2 3} {
   join_lane_groups $block
   check_placement -verbose
   global_connect
+  set drc_report $report_dir/6_route_drc_antenna$round.rpt
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 }
 
@@ -67,15 +69,7 @@ write_def [file rootname $out_db].def
 puts "route: [expr {[clock seconds] - $start}] s"
 
 # reports
-# The slow corner takes the extracted values 11% up and the fast corner 11% down.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-write_spef $build_dir/6_route_slow.spef
-adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-write_spef $build_dir/6_route_fast.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route_$corner.spef
-}
+extract_corners $build_dir/6_route
 lappend summary {*}[timing_summary extracted]
 set report [open $report_dir/6_route_timing.txt w]
 puts $report [join $summary \n]

@@ -18,20 +18,11 @@ set limits {
 }
 
 # parasitics
-# A routed database is extracted with the platform's rules. The slow corner takes the
-# extracted values 11% up and the fast corner 11% down, as sign-off does.
 set block [ord::get_db_block]
 if {[[[$block findBTerm core_clk] getNet] getWire] ne "NULL"} {
   set spef_dir [file join $report_dir check_clocks]
   file mkdir $spef_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
-  write_spef $spef_dir/slow.spef
-  adjust_rc -res_factor 0.89 -cc_factor 0.89 -gndc_factor 0.89
-  write_spef $spef_dir/fast.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef_dir/$corner.spef
-  }
+  extract_corners $spef_dir/final
   set parasitics extracted
 } else {
   estimate_parasitics -placement
