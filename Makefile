@@ -188,7 +188,9 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 	$(call timed,check_shift_final,python3 scripts/shift_sim/run.py $< --chains $(SCAN_CHAIN_FILE))
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# The hand-off views are built first, so that sign-off compares them with the committed ones.
 signoff: finish
+	$(MAKE) --no-print-directory handoff-build
 	$(MAKE) --no-print-directory -k -j 6 $(OWN_CHECKS) signoff-run
 
 # the sign-off command itself, with the own checks beside it
@@ -197,5 +199,8 @@ signoff-run: $(BUILD_DIR)/final.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# hand-off views and the timed skew run, built from the final database
+include $(wildcard mk/*.mk)
 
 force:
