@@ -23,7 +23,8 @@ die's grid, and it leaves room for a power ring should the chip want one.
 The floorplan measures the cell area of the netlist that it reads. At RTL freeze that figure is
 given to the flow as ``CELL_AREA_UM2``, and the outline no longer moves with later netlists. The
 core height is rounded to whole rows and the width to whole sites. In the tables below, the
-Measured column is the netlist of the latest placement run, before RTL freeze.
+Measured column is the netlist at RTL freeze, whose outline is also the limit on the die area
+(4,506,500 um2).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +35,7 @@ Measured column is the netlist of the latest placement run, before RTL freeze.
      - Rule
    * - Cell area after scan
      - 0.800 mm2
-     - 0.989 mm2
+     - 1.000 mm2
      - Measured, or ``CELL_AREA_UM2``
    * - Macro area
      - 1.205 mm2
@@ -42,15 +43,15 @@ Measured column is the netlist of the latest placement run, before RTL freeze.
      - 8 x 685.49 x 219.77 um
    * - Core area
      - 3.856 mm2
-     - 4.227 mm2
+     - 4.246 mm2
      - (cells + macros) / 0.52
    * - Core
      - 2503.68 x 1542.24 um
-     - 2618.88 x 1614.06 um
+     - 2624.64 x 1617.84 um
      - Whole rows and sites
    * - Die
      - 2564.16 x 1602.72 um
-     - 2679.36 x 1674.54 um
+     - 2685.12 x 1678.32 um
      - Core plus 2 x 30.24 um, 1.600:1
 
 Macro row

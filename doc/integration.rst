@@ -6,49 +6,16 @@ north of the link macro row, takes the four lanes and drives the event stream on
 and reaches the chip clock, reset, ring and scan pins on its north edge. Ports, formats, registers
 and resets are specified in the Interface document.
 
-Hand-off views
---------------
+The block is not signed off yet. Figures in these notes that come from a run name it. Most are
+from run F1, the first pass to GDS and sign-off, and they are replaced by the figures of the
+signed-off run at release.
 
-``make handoff`` builds every view from the routed database into ``build/ilama_evb/handoff``. The
-target is planned and does not exist yet.
+Outline and pins
+----------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-     - Status
-   * - Layout
-     - ``ilama_evb.gds``
-     - Planned
-   * - Abstract
-     - ``ilama_evb.lef``
-     - Planned
-   * - Timing model, slow corner (1.08 V, 125 C)
-     - ``ilama_evb_slow.lib``
-     - Planned
-   * - Timing model, fast corner (1.32 V, -40 C)
-     - ``ilama_evb_fast.lib``
-     - Planned
-   * - Netlist, after scan insertion and routing
-     - ``ilama_evb.v``
-     - Planned
-   * - Parasitics, maximum and minimum RC
-     - ``ilama_evb_max.spef``, ``ilama_evb_min.spef``
-     - Planned
-   * - Constraints, functional mode
-     - ``ilama_evb_func.sdc``
-     - Planned
-   * - Constraints, scan shift mode
-     - ``ilama_evb_shift.sdc``
-     - Planned
-
-The abstract covers Metal1 to TopMetal1 with obstructions and leaves TopMetal2 free. The outline
-is a rectangle of 1.6:1 with the south edge long, estimated at 2.50 x 1.56 mm of core. The final
-size is fixed at RTL freeze and given by the abstract.
-
-Pins
-----
+The die is 2,685.12 x 1,678.32 um (1.600:1, south edge long), the outline fixed at RTL freeze.
+The core is inset by 30.24 um on every side and measures 2,624.64 x 1,617.84 um. All coordinates
+in the views are the block's own, with the origin at the south-west corner of the die.
 
 All wide interfaces are on the south edge, in the order of the link macro row. From west to east:
 
@@ -69,15 +36,125 @@ All wide interfaces are on the south edge, in the order of the link macro row. F
      - ``lane3_clk``, ``lane3_valid``, ``lane3_data[15:0]``
 
 Each group is centred under its own part of the macro row. Within a lane group the pins run
-``laneK_data[0]`` to ``[7]``, ``laneK_valid``, ``laneK_clk`` and ``laneK_data[8]`` to ``[15]``, so
-the lane clock enters in the middle of its strip. The event group runs ``evt_data[0]`` to ``[31]``,
-``evt_valid``, ``evt_sof``, ``evt_ready``, ``evt_eof`` and ``evt_data[32]`` to ``[63]``.
+``laneK_data[0]`` to ``[7]``, ``laneK_valid``, ``laneK_clk`` and ``laneK_data[8]`` to ``[15]`` at
+a pitch of 9.60 um, so the lane clock enters in the middle of its strip. The event group runs
+``evt_data[0]`` to ``[31]``, ``evt_valid``, ``evt_sof``, ``evt_ready``, ``evt_eof`` and
+``evt_data[32]`` to ``[63]`` at a pitch of 5.76 um.
 
 The north edge carries ``core_clk`` at its centre. West of it are ``rst_n``, ``busy``,
 ``ring_out``, ``ring_in`` and ``ring_clk``, and east of it ``test_mode``, ``scan_en`` and the
-pairs ``scan_in[K]``, ``scan_out[K]`` for chains 0 to 12. The block has 174 signal pins, 140 on the
-south edge and 34 on the north edge, all on Metal2. The exact positions are in the abstract and
-the Floorplan document.
+pairs ``scan_in[K]``, ``scan_out[K]`` for chains 0 to 12, all at a pitch of 19.20 um. The block
+has 174 signal pins, 140 on the south edge and 34 on the north edge. Every signal pin is a
+Metal2 shape 0.30 um wide and 1.00 um long at the die edge. The pin table ``ilama_evb_pins.rst``
+and the abstract give every position.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the database and GDS that sign-off judged, so it is run
+after ``make signoff``. It reads ``final.odb`` and ``final.gds`` from the build folder and
+sign-off's results from ``build/signoff/ilama_evb``, and writes the views to
+``build/ilama_evb/handoff``. It never starts a stage of the flow. Each view has its own check,
+whose result lines are kept in ``handoff/checks``, and ``MANIFEST`` is written only once every
+check has passed. No hand-off has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - View
+     - File
+     - Check
+   * - Layout
+     - ``ilama_evb.gds``
+     - The same file, by SHA-256, as the GDS that sign-off judged, and the database is the one
+       that sign-off judged. The only top cell is ``ilama_evb``, with as many instances of each
+       cell as the database, filler cells included.
+   * - Abstract
+     - ``ilama_evb.lef``
+     - Read beside the kit's technology LEF without a warning. One ``BLOCK`` macro of the die's
+       size, every pin with the kind and shapes of the database, the supply pins on TopMetal1
+       alone. Every pin shape and its label are in the GDS. The obstructions cover Metal1 to
+       TopMetal1 and every shape of the GDS on those layers, and neither view has a shape on
+       TopMetal2.
+   * - Netlist
+     - ``ilama_evb.v``
+     - The same count of every cell type as the database, filler cells left out, and no supply
+       pins.
+   * - Netlist with supplies
+     - ``ilama_evb.pg.v``
+     - As ``ilama_evb.v``, with ``VDD`` and ``VSS`` ports and every instance connected to both.
+   * - Parasitics
+     - ``ilama_evb_<corner>.spef``
+     - The same, line for line, as the parasitics that sign-off timed at that corner.
+   * - Constraints
+     - ``ilama_evb_<mode>_<corner>.sdc``
+     - Read alone with ``ilama_evb.v`` and the corner's SPEF in OpenSTA, without a warning, it
+       gives sign-off's worst setup and hold slack and the slack of every endpoint within
+       1 ps. It names no file of the build machine, and every exception has its reason in a
+       comment above it.
+   * - Timing model
+     - ``ilama_evb_<mode>_<corner>.lib``
+     - The slack through every port agrees within 2 ps with the block's own port timing from
+       ``ilama_evb.v`` and the SPEF, with 20 fF on every output.
+   * - Pin table
+     - ``ilama_evb_pins.rst``
+     - One row for every pin shape of the abstract, in order along each edge.
+   * - Manifest
+     - ``MANIFEST``
+     - Name, size and SHA-256 of every view, with the SHA-256 of the database and sign-off's
+       version and verdict. Every entry matches its file.
+
+The mode is ``func`` or ``shift`` and the corner one of the three below, which gives six SDC
+files, six Liberty files and three SPEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM view
+     - SPEF capacitance
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - ``slow_1p08V_125C``
+     - 1.12 x extracted
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - ``typ_1p20V_25C``
+     - 1.00 x extracted
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - ``fast_1p32V_m55C``
+     - 0.88 x extracted
+
+The three SPEF files come from one extraction with the kit's rules and differ only in their
+capacitance unit, which is how sign-off spreads the nominal rules over the corners. The kit's
+only fast view of the SRAM is characterized at -55 C, and it is used at the fast corner.
+
+Sign-off measures a budget that refers to the mean arrival of a clock from the clock pin of the
+register whose clock arrives nearest that mean (``-reference_pin``). A stand-alone SDC does not
+name that pin, so every port delay in a hand-off SDC is given against the clock at the block's
+port. The pin's clock arrival at the corner is added to an input delay and taken off an output
+delay. OpenSTA times a delay that is referenced to a clock pin with the pin's late arrival for
+``-max`` and its early arrival for ``-min``, for outputs as for inputs, so the late arrival goes
+into the ``-max`` value and the early arrival into the ``-min`` value. The arrivals differ from
+corner to corner, which is why there is one SDC for each mode and corner. A comment above each
+such delay gives the budget and the arrival that was added.
+
+The timing models are written by OpenSTA from ``ilama_evb.v``, the corner's SPEF and the hand-off
+SDC without its driving cells, with the clock trees propagated and with recovery, removal and
+clock-gating checks. They carry no on-chip variation derate. The Liberty check times every port
+once in the netlist and once through the model, both without derates. Its tolerance of 2 ps
+allows for the model's output tables, which are linear between 1 and 23.4 fF around the 20 fF
+load. A port named in an exception (``rst_n`` in ``func``) is left out of the comparison, because
+a model cannot carry a bound that ends inside the block.
+
+The small text views (abstract, pin table, SDC and Liberty files) are committed under
+``views/``, and ``make handoff-views`` copies them there from a hand-off whose checks passed.
+``make signoff`` builds the views again before it runs, and sign-off's rebuilt check compares them
+with the committed ones, so a change to the layout or the constraints needs a new hand-off and a
+new commit of ``views/``.
 
 Clocks
 ------
@@ -100,6 +177,39 @@ Clocks
 
 All clocks are asynchronous to each other, and the chip top must declare them as asynchronous
 groups. In scan shift the top drives one 25 MHz test clock into all six clock ports.
+
+The insertion delay of each clock port is given below for balancing the chip's tree. The timing
+models already time every port path through the block's own trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``slow_1p08V_125C``
+     - ``typ_1p20V_25C``
+     - ``fast_1p32V_m40C``
+   * - ``core_clk``
+     - 1.908 ns (run F1)
+     - not measured
+     - not recorded
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 0.681 ns at most (run F1)
+     - not measured
+     - not recorded
+   * - ``ring_clk``
+     - 0.949 ns (run C1, before routing)
+     - not measured
+     - not recorded
+
+The run F1 figures come from the own clock check on the final database with extracted
+parasitics. Insertion delay there is the latest late arrival at any register or macro clock pin
+of the tree. The skew in the same run was 0.510 ns on the core tree and at most 0.058 ns on a lane
+tree, against targets of 2.7 ns insertion on every tree, 0.6 ns skew on the core tree and 0.5 ns
+on each lane tree (the Specification, section Clock structure). The check also times the fast
+corner and ``ring_clk``, but the record of run F1 keeps only the figures above. It does not time
+the typical corner. The ``ring_clk`` figure is from the clock-tree stage, with wires estimated
+from placement (run record First pass to routing, section Clock trees (C1)). All figures are
+replaced by those of the signed-off run at release.
 
 The only paths between clocks are inside the block, and each uses one of the schemes below. They
 are constrained in the block's own SDC, so the top needs no exception for them.
@@ -129,108 +239,174 @@ are constrained in the block's own SDC, so the top needs no exception for them.
      - pin to every domain
      - Asynchronous assertion, release through each domain's reset synchronizer
 
-Every bit of the Gray pointers and the ring handshake has a ``set_max_delay`` of at most 4.0 ns,
-and the bits of each Gray pointer arrive at the first synchronizer flop within 1.0 ns of each other.
+Every bit of the Gray pointers and the ring handshake has a ``set_max_delay`` of 4.0 ns, and the
+bits of each Gray pointer must arrive at the first synchronizer flop within 1.0 ns of each other.
+Run F1 gave 0.717 ns on a bit and 0.274 ns of spread at worst.
 
-Port timing
------------
+Port budgets
+------------
 
-The figures are the block's budgets in functional mode. Every input is taken as driven by
-``sg13g2_buf_4`` and every output as loaded with 20 fF. A larger load must be buffered in the top.
+The budgets below are those of the block's SDC in functional mode. Every input is taken as driven
+by ``sg13g2_buf_4`` and every output as loaded with 20 fF. A larger load must be buffered in the
+top.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Timing
-     - Reference
+     - Delay (max, min)
+     - Measured from
    * - ``laneK_data``, ``laneK_valid``
      - ``laneK_clk``
-     - Input valid from 1.5 ns to 10.0 ns after the rising edge
+     - Input 10.0 ns, 1.5 ns
      - ``laneK_clk`` at the block pin
    * - ``evt_data``, ``evt_valid``, ``evt_sof``, ``evt_eof``
      - ``core_clk``
-     - Output delay 3.8 ns
-     - Mean core clock arrival at the block's registers
-   * - ``evt_ready``
-     - ``core_clk``
-     - Input delay 4.3 ns
-     - Mean core clock arrival at the block's registers
+     - Output 3.8 ns, 0.0 ns
+     - Mean core clock arrival
    * - ``busy``
      - ``core_clk``
-     - Output delay 3.8 ns
-     - Mean core clock arrival at the block's registers
+     - Output 3.8 ns, 0.0 ns
+     - Mean core clock arrival
+   * - ``evt_ready``
+     - ``core_clk``
+     - Input 4.3 ns, 0.0 ns
+     - Mean core clock arrival
    * - ``ring_in``
      - ``ring_clk``
-     - Input delay 25 ns
+     - Input 25.0 ns, 0.0 ns
      - ``ring_clk`` at the block pin
    * - ``ring_out``
      - ``ring_clk``
-     - Output delay 25 ns
+     - Output 25.0 ns, 0.0 ns
      - ``ring_clk`` at the block pin
-
-The lane inputs are timed against the recovered clock at the pin because the deserializer launches
-them on that clock. The lane clock trees inside the block are kept to about 0.8 ns to meet the 1.5
-ns minimum. The budget holds at the block pins, so the top must route each lane's clock and data
-from the deserializer with matched delay. The core port registers are balanced to 0.5 ns around the
-mean core clock arrival, and the Liberty model gives the resulting pin-to-pin figures. In shift mode
-every port is timed at 50% of the 40 ns test clock period.
-
-Reset and test pins
--------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Use
-   * - ``rst_n``
-     - Block reset, active low. Asserted asynchronously and released in each domain after two
-       edges of that domain's clock. A domain whose clock is stopped stays in reset until its
-       clock runs.
-   * - ``test_mode``
-     - Low in functional operation. High for the whole scan test, which bypasses the reset
-       synchronizers and holds off the ring-commanded lane resets.
-   * - ``scan_en``
-     - Low in functional operation. High during shift.
-   * - ``scan_in[12:0]``, ``scan_out[12:0]``
-     - Scan chains. ``rst_n`` must be held high during shift.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Domain
-   * - 0 to 7
+   * - ``scan_out[0]`` to ``[7]``
      - ``core_clk``
-   * - 8 to 11
-     - ``lane0_clk`` to ``lane3_clk``
-   * - 12
+     - Output 4.255 ns, 0.0 ns
+     - Mean core clock arrival
+   * - ``scan_out[8 + K]``
+     - ``laneK_clk``
+     - Output 12.475 ns, 0.0 ns
+     - Mean arrival of ``laneK_clk``
+   * - ``scan_out[12]``
      - ``ring_clk``
+     - Output 25.0 ns, 0.0 ns
+     - Mean ring clock arrival
+   * - ``rst_n``
+     - none
+     - Asynchronous
+     - See Reset
+   * - ``test_mode``, ``scan_en``, ``scan_in``
+     - none
+     - Held low, not timed
+     -
 
-No chain mixes clock domains. The chain lengths are given by the scan report of the hand-off
-netlist.
+The lane inputs are timed against the recovered clock at the pin, because the deserializer
+launches them on that clock. The budget holds at the block pins, so the top must route each
+lane's clock and data from the deserializer with matched delay. The lane trees inside the block
+are kept short to meet the 1.5 ns minimum (0.681 ns at most at the slow corner in run F1).
 
-Power
+The core ports are timed against the mean arrival of ``core_clk`` at the block's registers at
+each corner. Their registers are balanced to 0.5 ns around that mean, and the hand-off SDC and
+the Liberty model give the resulting figures against the clock at the port. The scan outputs
+are driven in functional mode by the last flop of each chain and are timed at half the period of
+that chain's clock. They carry no function outside scan test.
+
+In shift mode one test clock of 40 ns is applied to all six clock ports. Every other input
+(``rst_n``, the lane inputs, ``evt_ready``, ``ring_in``, ``test_mode``, ``scan_en`` and
+``scan_in``) has an input delay of 20.0 ns max and 0.0 ns min, and every output an output delay of
+20.0 ns max and 0.0 ns min, all measured from the mean test clock arrival. ``test_mode`` and
+``scan_en`` are held high.
+
+Reset
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on vertical TopMetal1 straps. The chip's
-TopMetal2 straps must cross these straps, and the vias at the crossings are the block's feed
-points. The block is routed on Metal1 to TopMetal1, and TopMetal2 over the block belongs to the
-chip.
+``rst_n`` is the block's only reset pin and is active low. It resets every domain through a
+synchronizer of that domain. A ring write to ``LANE_RESET`` bit K resets lane K alone through
+both of its synchronizers (the Interface document, section Resets).
 
-The block's TopMetal1 straps of each net repeat every 37.62 um, with VDD and VSS 18.81 um apart.
-The block is checked with the chip's TopMetal2 straps running east to west, VDD and VSS
-alternating every 100 um (each net every 200 um, the first VDD strap 50 um and the first VSS strap
-150 um above the core's south edge), and a feed point at every crossing of two straps of the same
-net. ``scripts/power_sources.py`` writes these points from the final database into
-``signoff/power_sources.toml``. A chip grid at another pitch must be checked again.
+.. list-table::
+   :header-rows: 1
 
-The static IR-drop limit of 3% per rail is shared between the block and the chip top, because
-their drops add. The block takes 2%, from the feed points to every cell and macro at the power of
-the workload run, and leaves 1% to the chip's grid from the pads to the feed points. The block's
-power is not measured yet.
+   * - Synchronizer
+     - Clock
+     - Reset by
+     - Domain
+   * - ``u_reset_core``
+     - ``core_clk``
+     - ``rst_n``
+     - Core: fragment writers' pointers, slot tables, event buffers, event builder, output stage,
+       configuration registers, core side of the ring bridge
+   * - ``u_reset_ring``
+     - ``ring_clk``
+     - ``rst_n``
+     - Ring: ring node, ring side of the ring bridge
+   * - ``g_lane[K].u_reset_lane``
+     - ``laneK_clk``
+     - ``rst_n``, ``LANE_RESET`` bit K
+     - Lane K: input registers, aligner, write side of the elastic buffer
+   * - ``g_lane[K].u_reset_lane_core``
+     - ``core_clk``
+     - ``rst_n``, ``LANE_RESET`` bit K
+     - Core side of lane K: read side of the elastic buffer, word FIFO, decoder, fragment in
+       progress
+
+The reset is asserted asynchronously. Each synchronizer is two flops that are cleared at once
+when its input falls, so a domain enters reset without a clock. After ``rst_n`` rises, the flops
+load a 1 and pass it on, and the domain leaves reset at the second rising edge of its own clock.
+The core is released within two core cycles and the ring within two ring cycles. A domain whose
+clock is stopped stays in reset until its clock runs. The domains can therefore leave reset at
+different times. A lane domain released before the core side of its lane can already write into
+its elastic buffer, and the words wait there until the read side is released. The first word that
+a port can accept after a reset is the one in the first cycle after the reset ends in that port's
+domain.
+
+In functional mode ``rst_n`` reaches only the ten synchronizers, and the block's SDC bounds that
+path by a maximum delay of 4.0 ns with no hold check. The top may therefore drive ``rst_n`` from
+any clock or none. While ``test_mode`` is high, every synchronizer passes ``rst_n`` straight
+through and ``LANE_RESET`` resets nothing, so ``rst_n`` then acts on every flop directly and is
+timed in shift mode like any other input.
+
+Supply and blockage
+-------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Both are pins on vertical TopMetal1 straps,
+3.0 um wide, which run over the core and the macros. The straps of one net repeat every
+37.62 um, and ``VDD`` and ``VSS`` alternate every 18.81 um. The first ``VDD`` strap is centred
+9.405 um east of the core edge (x = 39.645 um), and there are 70 straps of each net. Inside the
+block they feed the Metal5 straps, the Metal1 cell rails and the macros' ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins (the Floorplan document, section Power grid).
+
+The chip feeds the block from TopMetal2 straps that cross these straps, and the vias at the
+crossings are the block's feed points. The static IR-drop figure assumed the chip grid below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Assumed
+   * - TopMetal2 straps
+     - East to west, ``VDD`` and ``VSS`` alternating every 100 um, each net every 200 um
+   * - First ``VDD`` strap
+     - 50 um above the core's south edge (y = 80.24 um)
+   * - First ``VSS`` strap
+     - 150 um above the core's south edge (y = 180.24 um)
+   * - Feed points
+     - Every crossing with a TopMetal1 strap of the same net, 8 rows of 70 (560 for each net)
+
+With these feed points run F1 gave a static drop of 0.149% on ``VDD`` and 0.260% on ``VSS``, at
+58.86 mW, the power of the workload run at the typical corner. The limit of 3% per rail is shared
+between the block and the chip top, because their drops add. The block takes 2%, from the feed
+points to every cell and macro, and leaves 1% to the chip's grid from the pads to the feed
+points. ``make power-sources`` writes the feed points from the final database into the sign-off
+configuration, and a chip grid at another pitch or offset must be checked again.
+
+The abstract has one obstruction on each of Metal1 to TopMetal1, over the whole extent of that
+layer's shapes, so the chip must not route on those layers over the block. TopMetal2 over the
+block belongs to the chip, and the block draws nothing on it. The chip may run signals and its
+supply straps across the block on TopMetal2, and it reaches the block's supply only through the
+vias onto the TopMetal1 straps.
 
 Senders and receivers
 ---------------------
@@ -246,3 +422,143 @@ Events leave in the format of the Interface document, section Event format. The 
 drive ``evt_ready`` in any pattern. ``busy`` rises when a lane's buffer or slot table nears its
 limit, before the buffer reaches the header-trailer limit, and the trigger logic should hold off
 triggers while it is high.
+
+Event buffer macros
+-------------------
+
+Each lane's event buffer is two ``RM_IHPSG13_2P_512x32_c2_bm_bist`` macros,
+``g_lane[K].u_event_buffer.u_low.u_macro`` for element bits 31:0 and ``u_high.u_macro`` for bits
+63:32, each inside the wrapper ``sram_512x32_2p``. Port A only writes and port B only reads, both
+on ``core_clk``. No macro pin reaches a port of the block. The pins that the wrapper does not use
+are tied inside the block as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Tied to
+     - Reason
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - As the macro's datasheet asks. The timing model ignores these pins.
+   * - ``A_BM[31:0]``, ``B_BM[31:0]``
+     - All 1
+     - Whole words are written and read.
+   * - ``A_REN``
+     - 0
+     - Port A only writes.
+   * - ``A_DOUT[31:0]``
+     - Open
+     - Port A only writes.
+   * - ``B_WEN``, ``B_DIN[31:0]``
+     - 0
+     - Port B only reads.
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - BIST off, the functional pins are selected.
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``, ``A_BIST_ADDR[8:0]``,
+       ``A_BIST_DIN[31:0]``, ``A_BIST_BM[31:0]`` and the same pins of port B
+     - 0
+     - BIST not used.
+
+That makes 256 tied inputs on every macro. The tie cells sit in the pair channel beside the
+macro's pins. The macros' BIST cannot be reached from the chip.
+
+Scan test
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+   * - ``test_mode``
+     - Low in functional operation. High for the whole scan test, which bypasses the reset
+       synchronizers and holds off the ring-commanded lane resets.
+   * - ``scan_en``
+     - Low in functional operation and for capture. High during shift, which selects the scan
+       input of every flop and enables every clock gate.
+   * - ``scan_in[K]``
+     - Input of chain K.
+   * - ``scan_out[K]``
+     - Output of chain K, driven through a buffer from the chain's last flop.
+   * - ``rst_n``
+     - Held high during shift.
+   * - Clock ports
+     - One 25 MHz test clock on all six.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops
+   * - 0 to 7
+     - ``core_clk``
+     - 1,034 each, 1,035 in chains 0 and 4 (8,274 in all)
+   * - 8 to 11
+     - ``lane0_clk`` to ``lane3_clk``
+     - 379 each
+   * - 12
+     - ``ring_clk``
+     - 82
+
+The lengths are those of the scan chain report of the placement (``reports/scan_chains.txt`` in
+the build folder), which lists every chain's flops in shift order from ``scan_in`` to
+``scan_out``, with their names in the netlist. The chains are stitched by location after global
+placement. The core flops are cut into eight strips of equal count from west to east, and each
+chain runs through its strip in bands of 50 um, alternately west to east and back. No chain
+mixes clock domains, so none needs a lockup latch, and the first stage of every synchronizer is
+followed by its own second stage. Run F1's shift simulation of the final database passed through
+all 13 chains (9,872 flops).
+
+The test follows these steps:
+
+1. Drive ``test_mode`` high for the whole test and hold ``rst_n`` high.
+2. Drive ``scan_en`` high and clock all six clock ports with the test clock. Chain K moves one
+   bit per rising edge from ``scan_in[K]`` to ``scan_out[K]``, so a pattern is loaded in 1,035
+   clocks.
+3. Drive ``scan_en`` low for the capture clocks, then high again to unload while the next pattern
+   is loaded.
+
+In shift every input and output is timed at 50% of the 40 ns period. The lane trees are shorter
+than the core tree, so the flops of chains 8 to 11 are clocked about 1 ns before the mean of the
+test clock. No chain crosses a domain, and the hold checks of the functional crossings are
+dropped in shift because every flop then loads its scan input.
+
+Checks not run
+--------------
+
+Run F1 failed sign-off on setup, on the slew of 22 macro input pins and on rule NW.b1 (run
+record First pass to GDS and sign-off, section Sign-off run (F1)), and these misses are listed as
+pending. The checks below were not run at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Reason
+   * - Extra rules of the kit's DRC deck
+     - Switched off in the sign-off configuration (``extra_rules = false``). These rules take
+       over an hour at this die size and are left out, as at a release of a block of over
+       10,000 cells. The main rules ran, in 1,936 s in run F1.
+   * - Density rules of the kit's DRC deck
+     - Not enabled in the sign-off configuration. The block's GDS carries no density fill, so
+       density can only be judged on the chip after its fill.
+   * - Stricter antenna deck on the nets into the macro pins
+     - Sign-off's antenna check reads the database by the technology LEF's rules and sees a
+       macro pin only through the macro's LEF. The kit's KLayout antenna deck passes most nets
+       whose driver is joined only through a higher metal. A stricter copy of that deck finds
+       these in the GDS, but it is not part of sign-off and was not run on the GDS of run F1.
+   * - Capture in scan test
+     - Timed in neither mode, because ``func`` holds ``test_mode`` low and ``shift`` holds
+       ``scan_en`` high. The paths within a domain are those of the functional mode at a slower
+       clock, but the crossings are then clocked by one test clock with no hold check. The flops
+       at the receiving end of each crossing should be masked in capture.
+
+The hand-off GDS carries the filler cells of the finish stage (``sg13g2_fill_1`` to
+``sg13g2_fill_8``, no decap cells) but no metal or Activ density fill. The chip's fill must
+cover the block, and the chip's density check includes it.
+
+The abstract carries no antenna values, so the chip's own antenna check does not see the gates
+behind the block's input pins. Those nets should be checked in the chip's GDS.
