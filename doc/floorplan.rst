@@ -132,7 +132,11 @@ floorplan (612.36 um, about 166,000 um2 of cells in 330,632 um2). That leaves a 
 and the event builder, output stage, configuration registers, ring node and the buffers that
 serve more than one region are placed there. During placement, port buffers and repair buffers
 whose loads all lie in one region join that region, so that legalization does not push them out
-of it.
+of it. The north regions shape global placement only and are removed at the start of the
+clock-tree stage. Kept through that stage, legalization moved clock and repair buffers by up to
+2,652 um and lost 10 to 14 ns of setup (runs C2 and C3), where without them the cells stay where
+placement put them. The lane strips stay to the end, because they hold each lane's clock tree
+together.
 
 The 256 read-data capture flops of the event buffers are fixed by the floorplan, each on the first
 site beside its own ``B_DOUT`` pin in the row of that pin. ``B_DOUT`` is valid 6.6 ns after the
@@ -246,7 +250,7 @@ pitch. TopMetal2 over the block belongs to the chip and the block draws nothing 
 Placement
 ---------
 
-Global placement runs timing driven with the functional constraints and without cell padding. The
+Global placement runs without timing weights and without cell padding. The
 target density follows the fullest region, a lane strip at 58%, with six points of room for the
 repair buffers, which gives 0.64. The north regions are half full, so their cells spread over
 about four fifths of each, and the logic outside the regions is held to the same density near
@@ -254,8 +258,12 @@ the centre. At the first target of 0.70, on a core whose free area the cells fil
 third, the north logic was packed into dense islands around the event builder and the northern
 quarter of the die stayed empty (run F1).
 
-The timing-driven mode works with the scan flops in place, because each one shifts its own output
-until the chains are stitched by location after global placement (``flow/scan_stitch.tcl``).
+In the timing-driven mode the placer left the logic of the two east north regions in their four
+corners around an empty middle, and setup at placement fell to -11.1 and -10.2 ns (runs P3 and
+P4). Without timing weights every region fills evenly, placement takes 14 minutes instead of 26,
+and the -4.5 ns that it leaves (run P5) is taken by the timing repair of the clock-tree stage. Global placement runs
+with the scan flops in place, and the chains are stitched by location after it
+(``flow/scan_stitch.tcl``).
 Synthesis and the floorplan give every constant input a tie cell of its own (6,778 of them, one
 for each flop without a reset and for each unused macro input). After global placement the loads
 of one region within one 30 um square share a tie cell, up to the library's fanout limit of 8,

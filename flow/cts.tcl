@@ -18,6 +18,23 @@ proc port_net {name} {
 
 source flow/lane_groups.tcl
 
+# north regions
+# The north regions shape global placement only. Kept through the clock tree, legalization
+# moved clock and repair buffers into and out of them by up to 2,652 um and lost 10 to 14 ns
+# of setup (runs C2 and C3), so they are removed here and their cells stay where placement
+# put them. The lane strips stay, since they hold each lane's clock tree together.
+foreach region [$block getRegions] {
+  if {[string match north* [$region getName]]} {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+
 repair_clock_inverters
 
 # sram clock pins

@@ -15,8 +15,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # global placement
 # The target density follows the fullest region with three points of room. The regions are
 # sized to the same fill, so the placer's filler cells, which gather in the middle of a region,
-# take little room and the logic spreads over the whole of it. With eight points of room in
-# run P3 the logic of each north region was pushed to its four corners.
+# take little room and the logic spreads over the whole of it. With 14 points of room in the
+# north regions in run P3, the fillers pushed the logic of each to its four corners.
 set fullest 0.0
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
@@ -32,8 +32,8 @@ foreach region [$block getRegions] {
 set place_density [expr {ceil(($fullest + 0.03) * 100) / 100.0}]
 puts [format "place: fullest region %.1f%%, target density %.2f" [expr {100 * $fullest}] $place_density]
 # Timing-driven placement left the east regions' logic in their four corners around an empty
-# middle (run P3, 10 ns of setup lost in lane 2), where plain placement fills every region
-# evenly (run P4). Setup is repaired from the clock-tree stage on.
+# middle even at three points of room (run P4, 10 ns of setup lost in lane 2), where plain
+# placement fills every region evenly (run P5). Setup is repaired from the clock-tree stage on.
 global_placement -density $place_density
 
 # scan chains, stitched by location
