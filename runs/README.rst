@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow or of ``signoff`` on a committed state, or on the working tree
 that the named commit then recorded. WNS and TNS are setup slack at the slow corner (1.08 V,
 125 C, 5% derate) in the ``func`` mode, hold is the worst hold slack there, and area is the
-standard-cell area without the macros (after synthesis, or after placement). Placement figures are with ideal clocks and estimated
-wires. The records below the table explain the runs that decided something.
+standard-cell area without the macros (after synthesis, or after placement). Skew is the spread
+of the ``core_clk`` arrivals at the slow corner from the own clock check (0.6 ns at most).
+Placement figures are with ideal clocks and estimated wires. The records below the table explain the runs that decided something.
 
 .. list-table::
    :header-rows: 1
@@ -16,6 +17,7 @@ wires. The records below the table explain the runs that decided something.
      - WNS (ns)
      - TNS (ns)
      - Hold (ns)
+     - Skew (ns)
      - Overflow
      - DRC
      - Cells
@@ -23,6 +25,7 @@ wires. The records below the table explain the runs that decided something.
    * - S1
      - before ``da01c40``
      - synthesis, 32 slots
+     -
      -
      -
      -
@@ -38,6 +41,7 @@ wires. The records below the table explain the runs that decided something.
      -
      -
      -
+     -
      - 45,088
      - 0.848
    * - P1
@@ -46,6 +50,7 @@ wires. The records below the table explain the runs that decided something.
      - -0.658
      - -10.21
      - -0.533
+     -
      - not run
      -
      -
@@ -56,6 +61,7 @@ wires. The records below the table explain the runs that decided something.
      - -0.148
      - -0.288
      - -0.518
+     -
      - not run
      -
      - 52,901
@@ -66,6 +72,7 @@ wires. The records below the table explain the runs that decided something.
      - +0.297
      - 0.000
      - +0.080 (fast)
+     -
      - not run
      -
      -
@@ -76,6 +83,7 @@ wires. The records below the table explain the runs that decided something.
      - 0.000
      - 0.000
      - +0.054 (fast)
+     -
      - 0
      -
      -
@@ -83,6 +91,7 @@ wires. The records below the table explain the runs that decided something.
    * - R2
      - ``6cd562a`` (1)
      - detailed route, stopped in its second iteration
+     -
      -
      -
      -
@@ -97,6 +106,7 @@ wires. The records below the table explain the runs that decided something.
      - -0.005
      - -0.005
      - +0.051 (fast)
+     -
      - 0
      -
      -
@@ -107,6 +117,7 @@ wires. The records below the table explain the runs that decided something.
      - -0.207
      - -0.489
      - +0.014 (fast)
+     -
      - 0
      - 0
      -
@@ -117,13 +128,96 @@ wires. The records below the table explain the runs that decided something.
      - -0.233
      - -0.677
      - +0.019 (fast)
+     - 0.510
      - 0
      - 264 (deck)
      - 
      - 1.201
 
+   * - P3
+     - before ``7db29e6``
+     - placement, timing driven
+     - -11.120
+     - -2938.9
+     - -0.496
+     -
+     - not run
+     -
+     -
+     -
+   * - P4
+     - before ``7db29e6``
+     - placement, timing driven
+     - -10.179
+     - -1831.7
+     - -0.496
+     -
+     - not run
+     -
+     -
+     -
+   * - P5
+     - ``7db29e6`` (2)
+     - placement
+     - -4.465
+     - -483.1
+     - -0.571
+     -
+     - not run
+     -
+     - 48,123
+     - 1.029
+   * - C2
+     - ``7db29e6``
+     - clock trees, stopped in repair
+     - -10.03
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - C3
+     - before ``922d221``
+     - clock trees, stopped in repair
+     - -13.99
+     -
+     -
+     -
+     - not run
+     -
+     -
+     -
+   * - C4
+     - ``922d221``
+     - clock trees, repaired
+     - +0.002
+     - 0.000
+     - +0.080 (fast)
+     - 0.654 (3)
+     - not run
+     -
+     - 55,040
+     - 1.186
+   * - R5
+     - ``922d221``
+     - global route, repaired
+     - -0.009
+     - -0.009
+     - +0.051 (fast)
+     -
+     - 0
+     -
+     - 55,205
+     - 1.189
+
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
+
+(2) Run in a scratch folder with the scripts of ``7db29e6`` and copied into the build.
+
+(3) Estimated from placement, before routing.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
 From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's from ``signoff`` (worst
@@ -140,3 +234,4 @@ Records
    trial_netlist
    first_pass
    routed_pass
+   closure
