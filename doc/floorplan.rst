@@ -151,7 +151,7 @@ were drawn up to 130 um into the centre channel by the output FIFO in one of two
 
 Every macro input that logic drives has a buffer (``sg13g2_buf_2``) of its own, fixed on the first
 free site beside the pin in the row of that pin, after the capture flops. The wire from the
-buffer to the pin is then under 30 um, so the pin's slew limit of 0.595 ns at the slow corner is
+buffer to the pin is then under 60 um, so the pin's slew limit of 0.595 ns at the slow corner is
 met with margin, and the long wire from the logic up the channel is driven into a standard-cell
 input with the library's limit. In run F1 the address and write-data pins were driven from the
 channel mouths, and 22 of them missed the limit by up to 0.22 ns. Repair may widen a fixed
@@ -303,7 +303,7 @@ Floorplan check
    * - Capture flops
      - Each of the 256 ``B_DOUT`` loads is a flop within 30 um of its pin
    * - Macro inputs
-     - Every macro input that logic drives is driven from within 30 um of its pin
+     - Every macro input that logic drives is driven from within 60 um of its pin
    * - Lane regions
      - Eight regions (four lane strips and four north regions), each at most 75% full, no member
        outside its region

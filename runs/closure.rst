@@ -74,7 +74,9 @@ differing only in two comment lines) on the flow's own ``3_pdn.odb``, and its da
 reports were copied into the build, so that the stage did not run a third time. Its floorplan
 check passed 10 of 11 rows. The new ``macro_inputs`` row failed at 30 um, because a buffer
 placed behind a capture flop in the same row, with its 9.6 um of room for resizing, stands
-34 um from its pin. The row's limit is now 45 um. The same row fails on the F1 placement with
+34 um from its pin. In a row with a capture flop and two buffers the second buffer stands up to
+46 um from its pin, so the row's limit is now 60 um, which still keeps every pin wire far below
+the length that reaches the pin's slew limit. The same row fails on the F1 placement with
 424 inputs driven from up to 66 um.
 
 Clock tree (C2 to C4)

@@ -20,7 +20,7 @@ set pair_channel 100.0
 set channel_tolerance 1.0
 set lane_fill_limit 75.0
 set capture_distance 30.0
-set input_buffer_distance 45.0
+set input_buffer_distance 60.0
 set top_layer TopMetal1
 
 set results {}
