@@ -101,17 +101,36 @@ if {$needed} {
   set_case_analysis 0 [get_ports scan_en]
 
   # Cells that exist now are locked through legalization, so only new and resized cells move.
+  # A cell that a widened fixed cell now overlaps stays free, because a capture flop widened
+  # in place ran into a locked buffer beside it in run E2.
   set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set crowded {}
+  foreach inst $changed {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        dict set crowded [$other getName] 1
+      }
+    }
+  }
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    } else {
-      lappend changed $inst
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $crowded $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
   join_lane_groups $block
@@ -119,7 +138,10 @@ if {$needed} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $changed] cells added or resized"
+  puts "eco: [llength $changed] cells added or resized, [dict size $crowded] beside them free to move"
+  foreach name [dict keys $crowded] {
+    lappend changed [$block findInst $name]
+  }
 
   # A net is routed again when its pins changed or a cell on it was added or resized.
   set touched {}
