@@ -52,3 +52,20 @@ max = 2.0
 # block of over 10,000 cells.
 [decks]
 extra_rules = false
+
+# hand-off views: the committed text views equal the ones built from the final database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "views/*_pins.rst"
+built = "$build/handoff/*_pins.rst"
