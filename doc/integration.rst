@@ -6,9 +6,9 @@ north of the link macro row, takes the four lanes and drives the event stream on
 and reaches the chip clock, reset, ring and scan pins on its north edge. Ports, formats, registers
 and resets are specified in the Interface document.
 
-The block is not signed off yet. Figures in these notes that come from a run name it. Most are
-from run F1, the first pass to GDS and sign-off, and they are replaced by the figures of the
-signed-off run at release.
+The block is not signed off yet. Figures in these notes that come from a run name it. They are
+from runs F1 (the first pass to GDS and sign-off) and F2 (the closure pass), and they are
+replaced by the figures of the signed-off run at release.
 
 Outline and pins
 ----------------
@@ -189,27 +189,25 @@ models already time every port path through the block's own trees.
      - ``typ_1p20V_25C``
      - ``fast_1p32V_m40C``
    * - ``core_clk``
-     - 1.908 ns (run F1)
+     - 1.943 ns
      - not measured
-     - not recorded
+     - 0.929 ns
    * - ``lane0_clk`` to ``lane3_clk``
-     - 0.681 ns at most (run F1)
+     - 0.597 to 0.629 ns
      - not measured
-     - not recorded
+     - 0.259 to 0.291 ns
    * - ``ring_clk``
-     - 0.949 ns (run C1, before routing)
+     - 0.803 ns
      - not measured
-     - not recorded
+     - 0.333 ns
 
-The run F1 figures come from the own clock check on the final database with extracted
+The figures come from the own clock check on the final database of run F2, with extracted
 parasitics. Insertion delay there is the latest late arrival at any register or macro clock pin
-of the tree. The skew in the same run was 0.510 ns on the core tree and at most 0.058 ns on a lane
-tree, against targets of 2.7 ns insertion on every tree, 0.6 ns skew on the core tree and 0.5 ns
-on each lane tree (the Specification, section Clock structure). The check also times the fast
-corner and ``ring_clk``, but the record of run F1 keeps only the figures above. It does not time
-the typical corner. The ``ring_clk`` figure is from the clock-tree stage, with wires estimated
-from placement (run record First pass to routing, section Clock trees (C1)). All figures are
-replaced by those of the signed-off run at release.
+of the tree. The skew in the same run was 0.573 ns on the core tree at the slow corner (0.322 ns
+at the fast corner) and at most 0.052 ns on a lane tree, against targets of 2.7 ns insertion on
+every tree, 0.6 ns skew on the core tree and 0.5 ns on each lane tree (the Specification,
+section Clock structure). The check does not time the typical corner. The figures are replaced
+by those of the signed-off run at release.
 
 The only paths between clocks are inside the block, and each uses one of the schemes below. They
 are constrained in the block's own SDC, so the top needs no exception for them.
@@ -305,7 +303,7 @@ top.
 The lane inputs are timed against the recovered clock at the pin, because the deserializer
 launches them on that clock. The budget holds at the block pins, so the top must route each
 lane's clock and data from the deserializer with matched delay. The lane trees inside the block
-are kept short to meet the 1.5 ns minimum (0.681 ns at most at the slow corner in run F1).
+are kept short to meet the 1.5 ns minimum (0.629 ns at most at the slow corner in run F2).
 
 The core ports are timed against the mean arrival of ``core_clk`` at the block's registers at
 each corner. Their registers are balanced to 0.5 ns around that mean, and the hand-off SDC and
@@ -395,8 +393,8 @@ crossings are the block's feed points. The static IR-drop figure assumed the chi
    * - Feed points
      - Every crossing with a TopMetal1 strap of the same net, 8 rows of 70 (560 for each net)
 
-With these feed points run F1 gave a static drop of 0.149% on ``VDD`` and 0.260% on ``VSS``, at
-58.86 mW, the power of the workload run at the typical corner. The limit of 3% per rail is shared
+With these feed points run F2 gave a static drop of 0.241% on ``VDD`` and 0.357% on ``VSS``, at
+60.32 mW, the power of the workload run at the typical corner. The limit of 3% per rail is shared
 between the block and the chip top, because their drops add. The block takes 2%, from the feed
 points to every cell and macro, and leaves 1% to the chip's grid from the pads to the feed
 points. ``make power-sources`` writes the feed points from the final database into the sign-off
@@ -529,9 +527,9 @@ dropped in shift because every flop then loads its scan input.
 Checks not run
 --------------
 
-Run F1 failed sign-off on setup, on the slew of 22 macro input pins and on rule NW.b1 (run
-record First pass to GDS and sign-off, section Sign-off run (F1)), and these misses are listed as
-pending. The checks below were not run at all.
+Run F2 failed sign-off on 24 clock nets that its ECO stage left open and on one hold miss of
+0.044 ns at the fast corner (run record Closure pass, section Sign-off (F2)), and these misses
+are listed as pending. The checks below were not run at all.
 
 .. list-table::
    :header-rows: 1
@@ -541,7 +539,7 @@ pending. The checks below were not run at all.
    * - Extra rules of the kit's DRC deck
      - Switched off in the sign-off configuration (``extra_rules = false``). These rules take
        over an hour at this die size and are left out, as at a release of a block of over
-       10,000 cells. The main rules ran, in 1,936 s in run F1.
+       10,000 cells. The main rules ran, in 1,374 s in run F2.
    * - Density rules of the kit's DRC deck
      - Not enabled in the sign-off configuration. The block's GDS carries no density fill, so
        density can only be judged on the chip after its fill.
@@ -549,7 +547,7 @@ pending. The checks below were not run at all.
      - Sign-off's antenna check reads the database by the technology LEF's rules and sees a
        macro pin only through the macro's LEF. The kit's KLayout antenna deck passes most nets
        whose driver is joined only through a higher metal. A stricter copy of that deck finds
-       these in the GDS, but it is not part of sign-off and was not run on the GDS of run F1.
+       these in the GDS, but it is not part of sign-off and was not run on the GDS of run F2.
    * - Capture in scan test
      - Timed in neither mode, because ``func`` holds ``test_mode`` low and ``shift`` holds
        ``scan_en`` high. The paths within a domain are those of the functional mode at a slower

@@ -211,6 +211,39 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      -
      - 55,205
      - 1.189
+   * - R6
+     - ``922d221``
+     - detailed route, extracted
+     - -0.278
+     - -1.034
+     - +0.013 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
+   * - E2
+     - ``bb8374c``
+     - ECO, extracted
+     - +0.058
+     - 0.000
+     - -0.044 (fast)
+     -
+     - 0
+     - 0 (24 nets open)
+     -
+     -
+   * - F2
+     - ``bb8374c`` (4)
+     - GDS and ``make signoff``
+     - +0.058
+     - 0.000
+     - -0.044 (fast)
+     - 0.573
+     - 0
+     - 24 opens, 35 minimum-area markers
+     -
+     - 1.190
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -218,6 +251,8 @@ their first commit in ``45d9831``.
 (2) Run in a scratch folder with the scripts of ``7db29e6`` and copied into the build.
 
 (3) Estimated from placement, before routing.
+
+(4) From the working tree of that commit in a copy of the checkout, with P5's placement.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
 From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's from ``signoff`` (worst

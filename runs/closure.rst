@@ -143,3 +143,142 @@ Before repair, setup was 0.8 ns worse than in R3, and after it the figures are t
 within 4 ps. With the antenna margin raised from 40 to 60%, the repair found 141 violations and
 inserted 130 jumpers and 20 diodes (R3: 555 violations, 300 jumpers and 301 diodes). The stage
 took 22 minutes.
+
+Detailed route (R6)
+-------------------
+
+``make route`` on the R5 database converged in seven iterations and 32 minutes on eight threads,
+where R4 took 22 iterations and 2 hours 20 minutes. The first iteration left 17,426 markers
+after 9 minutes (R4: 27,087 after 20 minutes), by type and layer from the router's log::
+
+   Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 TopVia1 TopMetal1
+   Cut Spacing          0     10      0      0      0      0      0      0      0      3      0
+   Metal Spacing        0      0   3790      0     98      0    242      0     94      0     16
+   Min Width            0      0      0      0      0      0      0      0      0      0     15
+   NS Metal             0      0      2      0      0      0      0      0      0      0      0
+   Recheck            101      0   3559      0   2137      0   1568      0    521      0      0
+   Short                0     87   2445     65   1341     17    691      7    477     54     86
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Markers
+     - 17,426
+     - 2,999
+     - 2,177
+     - 40
+     - 5
+     - 5
+     - 0
+
+The router writes no report after its first iteration, so the places come from the second
+(``scripts/route_markers.py`` on ``6_route_drc.rpt-1.rpt``). Its 2,999 markers are mostly Metal2
+spacing (1,689) and shorts (978), spread over the north regions with at most 69 in any 100 um
+tile, where R4's busiest tile (the lane 3 strip) held 533. Metal5 shorts fell from 1,585 to 127.
+
+The antenna check then found 36 nets over the ratio, which the first round of repair took to 4
+with 47 diodes and a second round to none with 4 more, each round a complete rerun of the router
+(8 and 9 minutes). The whole stage took 69 minutes. With extracted parasitics, setup was
+-0.278 ns at the slow corner (lane 0 fragment writer, ``commit_ptr[2]`` to
+``element_index[9]``, where an ``sg13g2_xor2_1`` and an ``sg13g2_inv_1`` drive 0.086 and
+0.073 pF) and hold +0.013 ns at the fast corner.
+
+ECO (E2)
+--------
+
+This was the first run of the ECO stage's repair. Its first attempt stopped in legalization:
+repair had widened the capture flop ``g_lane[1].u_event_buffer.read_data[6]`` to
+``sg13g2_sdfrbpq_2`` in its fixed place, onto a repair buffer that an earlier legalization had
+put in the site kept free beside it, and that buffer was locked. Cells that a widened fixed cell
+overlaps now stay free and their nets are routed again. The second attempt added or resized 69
+cells, moved one neighbour and routed 171 nets again. The router reran its passes over the whole
+block and reached zero markers in four iterations, and two antenna rounds added 4 diodes. The
+stage took 30 minutes (``reports/7_eco_timing.txt``)::
+
+   before slow: setup wns -0.278 tns -1.034, hold wns 0.070 tns 0.000
+   before fast: setup wns 2.550 tns 0.000, hold wns 0.013 tns 0.000
+   after slow: setup wns 0.058 tns 0.000, hold wns 0.086 tns 0.000
+   after fast: setup wns 2.550 tns 0.000, hold wns -0.044 tns -0.044
+
+The ECO left one hold miss of 0.044 ns at the fast corner on a scan hop in the event builder
+(``current_number[23]`` to the ``SCD`` pin of ``queue_data[1][16]``), where the capture clock
+arrives 0.30 ns after the launch clock. The repair before rerouting had met it, so the reroute
+moved it, and the stage repairs once only.
+
+Sign-off (F2)
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on the E2 database, from the working tree of commit
+``bb8374c`` in a copy of the checkout (the placement of P5 copied into its build), built the
+hand-off views first and then ran the own checks beside the sign-off command. It took 25 minutes
+for the sign-off command, with DRC the longest check (1,374 s).
+
+::
+
+   SIGNOFF FAIL ilama_evb (not signed off): 23 passed; failed: routing, drc, lvs, parasitics,
+   slack, electrical; not applicable: lock, frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F1
+     - F2
+   * - Setup, slow corner
+     - -0.233 ns, 9 endpoints
+     - +0.058 ns
+   * - Hold, fast corner
+     - +0.019 ns
+     - -0.044 ns, 1 endpoint in each mode
+   * - Macro input slew
+     - 22 pins over 0.595 ns
+     - none
+   * - NW.b1
+     - 264 markers
+     - none
+   * - Routing, LVS, parasitics
+     - pass
+     - 24 clock nets open
+   * - Power
+     - 58.86 mW
+     - 60.32 mW
+   * - IR drop, VDD and VSS
+     - 0.149%, 0.260%
+     - 0.241%, 0.357%
+   * - Core clock skew (own check)
+     - 0.510 ns
+     - 0.573 ns
+   * - Core clock insertion (own check)
+     - 1.908 ns
+     - 1.943 ns
+
+Electrical and DRC failed only because their pending rows (the F1 slews and NW.b1) no longer
+covered anything, and those rows are gone. The setup row went the same way. Every other check
+that failed names the same 24 nets of the ``core_clk`` tree: ``routing`` finds them open and
+leaves 33 Metal4 and 2 Metal5 minimum-area markers on their stubs, LVS finds each in two or three
+pieces, and ``parasitics`` finds them partly extracted. The route stage's own SPEF of R6 joins
+every pin of these nets (``core_clk_trunk14368`` has a 323.9 ohm segment from its driver side to
+``clkbuf_regs_0_core_clk/A``), and the ECO's SPEF lacks that segment, so the ECO's detailed route
+took segments off nets that it was not asked to route and did not route them again. All 24 carry
+the ``clock_trunk`` non-default rule or hang on the trunk. The ECO must destroy and reroute the
+trunk nets with the nets it touches, and check every net for opens before it writes its
+database. That is the first item of the next pass, with the hold repair after the reroute.
+
+The own checks all passed: floorplan 11 of 11 (on P5), clocks (core 1.943 ns insertion and
+0.573 ns skew, lanes at most 0.629 ns and 0.052 ns), Gray buses (at most 0.525 ns and 0.159 ns),
+reset simulation, and shift simulation (13 chains, 9,872 flops). The core clock skew used 63 ps
+of the 90 ps that F1 left under the 0.6 ns budget, because the core flops now spread over the
+whole width of the die, and hold at the fast corner lost its margin in the ECO. Both are kept in
+the run table. The rebuilt check compared the 14 committed text views in ``views/`` with the
+ones just built and passed.
+
+Not run in this pass: the hand-off checks and manifest (``make handoff``), which wait for a
+database without opens, the rule deck's extra and density rules, and a run from a clean clone.
