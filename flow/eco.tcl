@@ -6,6 +6,9 @@ if {$in_db eq ""} {
   set in_db $build_dir/6_route.odb
 }
 read_db $in_db
+if {$out_db eq ""} {
+  set out_db $build_dir/7_eco.odb
+}
 source $rc_script
 set ::clock_tree_built 1
 read_constraints $sdc_func
@@ -15,10 +18,6 @@ set start [clock seconds]
 set_routing_resources $block
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source flow/lane_groups.tcl
-
-proc extract {name} {
-  extract_corners $::build_dir/$name
-}
 
 proc violations {stage} {
   set lines {}
@@ -33,40 +32,41 @@ proc violations {stage} {
   return $lines
 }
 
-# The route stage's parasitics stand for the routed database, which is not extracted again here,
-# because extraction drops the router's patches from the database in memory.
-foreach corner {slow fast} {
-  read_spef -corner $corner [file rootname $in_db]_$corner.spef
-}
-set summary [violations before]
-set needed 0
-foreach corner {slow fast} {
-  if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
-    set needed 1
+# Extraction runs in a process of its own on the written database, because extraction in
+# this session drops the router's patches from the database in memory.
+proc extract_written {db prefix} {
+  set env_list [list IN_DB=$db EXTRACT_PREFIX=$prefix]
+  exec env {*}$env_list openroad -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
   }
 }
-if {![string match "before: 0 pins*" [lindex $summary end]]} {
-  set needed 1
+
+# The nets whose pins the extracted wires do not join. The incremental detailed route of run
+# F2 took segments off 24 clock nets that it had not been asked to route and reported no
+# marker, so every round's extraction is read for opens.
+proc open_nets {spef} {
+  set list_file [file rootname $spef].opens
+  set status [catch {exec python3 flow/spef_opens.py $spef --out $list_file 2>@ stderr} message options]
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
+      error "eco: the open-net check could not read $spef: $message"
+    }
+  }
+  set channel [open $list_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return [lsearch -all -inline -not -exact $names {}]
 }
 
-# Any detailed route reopens every marker that routing left, so a database with markers is
-# passed on without repair, and the markers stand in the routing report.
-set markers 0
-set route_drc $report_dir/6_route_drc.rpt
-if {[file exists $route_drc]} {
-  set channel [open $route_drc]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-if {$needed && ![env_or ECO_REPAIR 1]} {
-  lappend summary "eco: no repair, because ECO_REPAIR is 0"
-  puts [lindex $summary end]
-  set needed 0
-}
-if {$needed && $markers} {
-  lappend summary "eco: no repair, because routing left $markers markers"
-  puts [lindex $summary end]
-  set needed 0
+proc timing_needed {summary} {
+  foreach corner {slow fast} {
+    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+      return 1
+    }
+  }
+  return [expr {![string match "*: 0 pins*" [lindex $summary end]]}]
 }
 
 # the pins of every net, to find the nets that an edit touched
@@ -85,15 +85,21 @@ proc net_pins {block} {
   return $pins
 }
 
-if {$needed} {
+# One round of timing repair: resizing and buffering, legalization of the new and resized
+# cells only, and the names of the nets that the edits touched.
+proc repair_round {block round} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set pins_before [net_pins $block]
 
-  global_route -start_incremental
+  # repair_design leaves nets held by case analysis alone, so the test ports are freed while
+  # it buffers them, as in the clock-tree stage: run E3 left 14 scan-enable pins at 2.23 ns
+  # against the 1.0 ns limit of the flow.
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 1 [get_ports scan_en]
@@ -138,7 +144,7 @@ if {$needed} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $changed] cells added or resized, [dict size $crowded] beside them free to move"
+  puts "eco round $round: [llength $changed] cells added or resized, [dict size $crowded] beside them free to move"
   foreach name [dict keys $crowded] {
     lappend changed [$block findInst $name]
   }
@@ -159,18 +165,79 @@ if {$needed} {
       }
     }
   }
-  foreach name [dict keys $touched] {
+  return [dict keys $touched]
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The route stage's parasitics stand for the routed database.
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $in_db]_$corner.spef
+}
+set summary [violations before]
+set opens [open_nets [file rootname $in_db]_slow.spef]
+lappend summary "before: [llength $opens] open nets"
+puts [lindex $summary end]
+set needed [expr {[timing_needed [lrange $summary 0 end-1]] || [llength $opens]}]
+
+# Any detailed route reopens every marker that routing left, so a database with markers is
+# passed on without repair, and the markers stand in the routing report.
+set markers [marker_count $report_dir/6_route_drc.rpt]
+if {$needed && ![env_or ECO_REPAIR 1]} {
+  lappend summary "eco: no repair, because ECO_REPAIR is 0"
+  puts [lindex $summary end]
+  set needed 0
+}
+if {$needed && $markers} {
+  lappend summary "eco: no repair, because routing left $markers markers"
+  puts [lindex $summary end]
+  set needed 0
+}
+
+# Rounds of repair and routing. A round repairs timing when the last parasitics show a miss,
+# and routes again the nets that its edits touched and the nets that the last extraction
+# found open; it ends with an extraction of the written database. Round 2 and later see
+# the wires that round 1 routed, which moved a hold path by 0.09 ns in run E2.
+set max_rounds [env_or ECO_ROUNDS 3]
+set repaired 0
+set drc_report $report_dir/7_eco_drc.rpt
+set round 0
+while {$needed} {
+  incr round
+  if {$round > $max_rounds} {
+    write_db $build_dir/7_eco_failed.odb
+    error "eco: $max_rounds rounds left [llength $opens] open nets or a timing miss"
+  }
+  set repaired 1
+  global_route -start_incremental
+  set touched {}
+  if {[timing_needed [lrange $summary end-3 end-1]]} {
+    set touched [repair_round $block $round]
+  }
+  foreach name $opens {
+    if {[lsearch -exact $touched $name] < 0} {
+      lappend touched $name
+    }
+  }
+  foreach name $touched {
     set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: [dict size $touched] nets routed again"
+  puts "eco round $round: [llength $touched] nets routed again, [llength $opens] of them open before"
   global_route -end_incremental -congestion_report_file $report_dir/7_eco_congestion.rpt
   check_placement -verbose
   global_connect
 
-  set drc_report $report_dir/7_eco_drc.rpt
   if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
     # Fall back to a full route when the router cannot take up the old wires, as it did once on
     # its own wires to the off-grid SRAM and port pins (DRT-1010).
@@ -183,7 +250,7 @@ if {$needed} {
     global_route -congestion_iterations 100 -congestion_report_file $report_dir/7_eco_congestion.rpt
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
-  foreach round {1 2 3} {
+  foreach antenna_round {1 2 3} {
     if {![check_antennas -report_file $report_dir/7_eco_antennas.txt]} {
       break
     }
@@ -194,36 +261,37 @@ if {$needed} {
     detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   }
 
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-  }
+  set violations [marker_count $drc_report]
   set antennas [check_antennas -report_file $report_dir/7_eco_antennas.txt]
   if {$violations || $antennas} {
     write_db $build_dir/7_eco_failed.odb
     error "eco: $violations router violations and $antennas antenna violations remain"
   }
+
+  write_db $out_db
+  extract_written $out_db $build_dir/7_eco
+  lappend summary {*}[violations "round $round"]
+  set opens [open_nets $build_dir/7_eco_slow.spef]
+  lappend summary "round $round: [llength $opens] open nets"
+  puts [lindex $summary end]
+  set needed [expr {[timing_needed [lrange $summary end-3 end-1]] || [llength $opens]}]
+  if {$needed && [llength $opens] == 0 && $round >= 2} {
+    # a slack or limit miss that a round with extracted wires did not repair is left to
+    # sign-off, whose report then shows it
+    lappend summary "eco: slack or limit miss left after round $round"
+    puts [lindex $summary end]
+    set needed 0
+  }
 }
 
 # an unrepaired database passes on unchanged
-if {$out_db eq ""} {
-  set out_db $build_dir/7_eco.odb
-}
-if {$needed} {
-  write_db $out_db
-} else {
+if {!$repaired} {
   file copy -force $in_db $out_db
   file mtime $out_db [clock seconds]
 }
 puts "eco: [expr {[clock seconds] - $start}] s"
 
 # reports
-if {$needed} {
-  extract 7_eco
-  lappend summary {*}[violations after]
-}
 set report [open $report_dir/7_eco_timing.txt w]
 puts $report [join $summary \n]
 close $report
