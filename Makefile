@@ -123,7 +123,7 @@ CTS_INPUTS := $(BUILD_DIR)/4_place.odb $(SETUP_INPUTS) flow/cts.tcl flow/lane_gr
 GRT_INPUTS := $(BUILD_DIR)/5_cts.odb $(SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl
 ROUTE_INPUTS := $(BUILD_DIR)/6_grt.odb $(SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl
 ECO_INPUTS := $(BUILD_DIR)/6_route.odb $(REPORT_DIR)/6_route_drc.rpt $(SETUP_INPUTS) flow/eco.tcl flow/lane_groups.tcl \
-  flow/extract.tcl flow/spef_opens.py
+  flow/extract.tcl flow/spef_opens.py flow/shift_removal.tcl
 FINISH_INPUTS := $(BUILD_DIR)/7_eco.odb $(SETUP_INPUTS) flow/finish.tcl
 
 cts: $(BUILD_DIR)/5_cts.odb

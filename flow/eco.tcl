@@ -60,6 +60,60 @@ proc open_nets {spef} {
   return [lsearch -all -inline -not -exact $names {}]
 }
 
+# The reset pins whose removal or recovery slack in the shift mode is under the margin, from a
+# process of its own (flow/shift_removal.tcl), as {pin corner slack} lists. Run E3 met every
+# func check and missed removal in shift by 0.7 ps at u_reset_core.stage1 and stage2.
+proc shift_removals {db prefix} {
+  set list_file ${prefix}.shift_removal
+  set env_list [list IN_DB=$db EXTRACT_PREFIX=$prefix SHIFT_REMOVAL_OUT=$list_file]
+  exec env {*}$env_list openroad -exit -no_init -no_splash flow/shift_removal.tcl >@ stdout 2>@ stderr
+  set channel [open $list_file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return [lsearch -all -inline -not -exact $lines {}]
+}
+
+# A delay cell before each group of such pins on one net: the reset paths into the
+# synchronizers are crossings in func, bounded by a 4.0 ns maximum delay, so the added delay
+# costs no func check.
+proc delay_removal_pins {block removals} {
+  set slacks {}
+  set pins {}
+  foreach line $removals {
+    lassign $line name corner slack
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {![dict exists $slacks $net] || $slack < [dict get $slacks $net]} {
+      dict set slacks $net $slack
+    }
+    if {![dict exists $pins $net] || [lsearch -exact [dict get $pins $net] $name] < 0} {
+      dict lappend pins $net $name
+    }
+  }
+  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {net names} $pins {
+    set slack [dict get $slacks $net]
+    set cell [expr {$slack < -0.1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    incr count
+    # placed at the first load, and legalized with the other new cells
+    set box [[$block findInst [file dirname [lindex $names 0]]] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
+      -buffer_name shift_removal_delay_$count -net_name shift_removal_net_$count
+    puts "eco: $cell before [join $names {, }] (shift removal slack $slack ns)"
+  }
+}
+
+proc negative {removals} {
+  set found {}
+  foreach line $removals {
+    if {[lindex $line 2] < 0} {
+      lappend found $line
+    }
+  }
+  return $found
+}
+
 proc timing_needed {summary} {
   foreach corner {slow fast} {
     if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
@@ -87,7 +141,7 @@ proc net_pins {block} {
 
 # One round of timing repair: resizing and buffering, legalization of the new and resized
 # cells only, and the names of the nets that the edits touched.
-proc repair_round {block round} {
+proc repair_round {block round removals} {
   set masters {}
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -105,6 +159,7 @@ proc repair_round {block round} {
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
+  delay_removal_pins $block $removals
 
   # Cells that exist now are locked through legalization, so only new and resized cells move.
   # A cell that a widened fixed cell now overlaps stays free, because a capture flop widened
@@ -182,11 +237,15 @@ proc marker_count {report} {
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $in_db]_$corner.spef
 }
-set summary [violations before]
+set last [violations before]
+set summary $last
 set opens [open_nets [file rootname $in_db]_slow.spef]
 lappend summary "before: [llength $opens] open nets"
 puts [lindex $summary end]
-set needed [expr {[timing_needed [lrange $summary 0 end-1]] || [llength $opens]}]
+set removals [shift_removals $in_db [file rootname $in_db]]
+lappend summary "before: [llength $removals] shift removal pins under 0.05 ns"
+puts [lindex $summary end]
+set needed [expr {[timing_needed $last] || [llength $opens] || [llength [negative $removals]]}]
 
 # Any detailed route reopens every marker that routing left, so a database with markers is
 # passed on without repair, and the markers stand in the routing report.
@@ -214,13 +273,13 @@ while {$needed} {
   incr round
   if {$round > $max_rounds} {
     write_db $build_dir/7_eco_failed.odb
-    error "eco: $max_rounds rounds left [llength $opens] open nets or a timing miss"
+    error "eco: $max_rounds rounds left [llength $opens] open nets, [llength $removals] shift removal pins or a timing miss"
   }
   set repaired 1
   global_route -start_incremental
   set touched {}
-  if {[timing_needed [lrange $summary end-3 end-1]]} {
-    set touched [repair_round $block $round]
+  if {[timing_needed $last] || [llength $removals]} {
+    set touched [repair_round $block $round $removals]
   }
   foreach name $opens {
     if {[lsearch -exact $touched $name] < 0} {
@@ -270,12 +329,16 @@ while {$needed} {
 
   write_db $out_db
   extract_written $out_db $build_dir/7_eco
-  lappend summary {*}[violations "round $round"]
+  set last [violations "round $round"]
+  lappend summary {*}$last
   set opens [open_nets $build_dir/7_eco_slow.spef]
   lappend summary "round $round: [llength $opens] open nets"
   puts [lindex $summary end]
-  set needed [expr {[timing_needed [lrange $summary end-3 end-1]] || [llength $opens]}]
-  if {$needed && [llength $opens] == 0 && $round >= 2} {
+  set removals [shift_removals $out_db $build_dir/7_eco]
+  lappend summary "round $round: [llength $removals] shift removal pins under 0.05 ns"
+  puts [lindex $summary end]
+  set needed [expr {[timing_needed $last] || [llength $opens] || [llength [negative $removals]]}]
+  if {$needed && [llength $opens] == 0 && [llength [negative $removals]] == 0 && $round >= 2} {
     # a slack or limit miss that a round with extracted wires did not repair is left to
     # sign-off, whose report then shows it
     lappend summary "eco: slack or limit miss left after round $round"

@@ -282,3 +282,57 @@ ones just built and passed.
 
 Not run in this pass: the hand-off checks and manifest (``make handoff``), which wait for a
 database without opens, the rule deck's extra and density rules, and a run from a clean clone.
+
+Hand-off on the F2 database (H1)
+--------------------------------
+
+``make -f mk/handoff.mk handoff`` ran on F2's ``final.odb`` and sign-off results, in a copy of the
+checkout at ``82a480e`` with its own hand-off folder, three jobs of one thread each. It built
+every view, passed every check and wrote the manifest of 20 views in 10 minutes (1,688 s of
+steps). The SDC check read each mode and corner alone with the netlist and the SPEF and gave
+sign-off's worst setup and hold slack to 0.000 ps in all six (for example ``func`` fast, hold
+-0.044026 ns against -0.044026 ns), and the Liberty check found port slacks within 0.61 ps of the
+netlist's (``evt_data[39]`` at the fast corner, ``shift``). The database was not signed off, so
+this run tested the views and their checks only; the release hand-off is made again from the
+signed-off database.
+
+ECO in rounds (E3)
+------------------
+
+The ECO stage now checks its own result for opens and repairs in rounds. ``flow/spef_opens.py``
+reads an extraction and joins each net's pins through its resistors. On F2's ECO SPEF it lists
+exactly the 24 nets that sign-off found open and exits 1; on R6's SPEF it lists none. In
+F2's SPEF, ``core_clk_trunk14368`` falls into a part with its driver and ``clkbuf_regs_0`` and a
+part with the other load, with no resistor between them. The open nets are all ``core_clk``
+nets, but not all carry the ``clock_trunk`` rule: most are leaf nets of the register tree
+(``clknet_7_*__leaf_core_clk_regs``), so the cause is not the rule. The router reported no
+marker on them.
+
+A round repairs timing when the last parasitics show a miss, routes again the nets that its edits
+touched and the nets that the last extraction found open, writes the database, extracts it in a
+process of its own and checks it for opens. Round 2 therefore repairs hold on extracted wires.
+Run E3 ran the stage on a copy of R6's database, in a copy of the checkout at ``dec1b1a`` without
+the test-port change (``reports/7_eco_timing.txt``)::
+
+   before slow: setup wns -0.278 tns -1.034, hold wns 0.070 tns 0.000
+   before fast: setup wns 2.550 tns 0.000, hold wns 0.013 tns 0.000
+   before: 57 pins over a slew, capacitance or fanout limit
+   before: 0 open nets
+   round 1 slow: setup wns 0.058 tns 0.000, hold wns 0.086 tns 0.000
+   round 1 fast: setup wns 2.550 tns 0.000, hold wns -0.044 tns -0.044
+   round 1: 14 pins over a slew, capacitance or fanout limit
+   round 1: 24 open nets
+   round 2 slow: setup wns 0.089 tns 0.000, hold wns 0.180 tns 0.000
+   round 2 fast: setup wns 2.550 tns 0.000, hold wns 0.050 tns 0.000
+   round 2: 14 pins over a slew, capacitance or fanout limit
+   round 2: 0 open nets
+
+Round 1 repeated E2 exactly (69 cells, 171 nets, the same 24 open nets and the same hold miss).
+Round 2 added or resized 17 cells and routed 58 nets again, the 24 open ones among them; its
+router started from 410 markers and reached none in four iterations, and one antenna round
+followed. The stage took 67 minutes (4,045 s), 37 of them in round 2. The 14 pins left over the
+flow's 1.0 ns slew limit are scan-enable inputs (``SCE`` of the lane 1 and lane 2 read-capture
+flops and two fanout buffers), at up to 2.23 ns: ``repair_design`` leaves a net under case
+analysis alone, and the ECO held ``scan_en`` at 0 while it ran. They are inside the library's
+2.507 ns limit, which sign-off judges. The ECO now frees the test ports around
+``repair_design``, as the clock-tree stage does.
