@@ -336,3 +336,36 @@ flops and two fanout buffers), at up to 2.23 ns: ``repair_design`` leaves a net 
 analysis alone, and the ECO held ``scan_en`` at 0 while it ran. They are inside the library's
 2.507 ns limit, which sign-off judges. The ECO now frees the test ports around
 ``repair_design``, as the clock-tree stage does.
+
+Sign-off preview of E3, and E4
+------------------------------
+
+``signoff run`` on E3's database (after the finish stage and a hand-off build, with ``-j 4``
+beside other runs, 57 minutes) ended SIGNOFF FAIL with 25 checks passed. Routing, LVS,
+parasitics and hold now passed, and failed only on the F2 pending rows under which nothing
+failed any more; those rows are gone. Rebuilt failed because ``views/`` still held F2's
+views: F2's clock nets were partly missing, so its timing models were up to 0.15 ns early on
+``core_clk`` arcs. One real miss was left::
+
+   fail removal/shift/fast_1p32V_m40C: -0.00074 ns (at least 0), rst_n to u_reset_core.stage1/RESET_B;
+   2 of 5152 endpoints miss, by 0.000845 ns in all
+
+The ECO times the func constraints only, where ``rst_n`` into the reset synchronizers is a
+crossing without a removal check, and the flow enables no recovery or removal check. In shift,
+``test_mode`` bypasses the synchronizers and ``rst_n`` is timed against the test clock with a
+minimum input delay of 0. The ECO now times each written database in shift in a process of its
+own (``flow/shift_removal.tcl``) and puts a delay cell before the reset pins whose removal slack is
+under 0.05 ns. On E3's database it lists the two stages of ``u_reset_core`` at 0.0000 ns at the
+fast corner (sign-off's own extraction reads 0.7 ps less). The same preview gave setup
++0.089 ns, power 60.56 mW and 45,371 synthesized cells.
+
+Run E4 repeated E3 with the test ports freed around ``repair_design`` (commit ``dec1b1a``, on R6's
+database). Round 1 added or resized 71 cells and left 2 pins over the flow's slew limit instead of
+14, and the same 24 open nets; round 2 added or resized 18 cells, and ended with setup
++0.089 ns, hold +0.050 ns at the fast corner, no pin over a limit and no open net, in 80 minutes
+(4,775 s, beside other runs). E4 has no delay cell on the reset pins, so it is not the
+signed-off database; the timed skew runs below were started on it because they take hours.
+
+The stricter antenna deck of the closing notes for this kit (the kit's KLayout antenna deck with
+a diode counted only where it is larger than 0.16 um2, as a run-time copy outside the checkout)
+ran on E3's GDS in 36 minutes and reported no marker in any of its 31 categories.
