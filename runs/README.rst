@@ -244,6 +244,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 24 opens, 35 minimum-area markers
      -
      - 1.190
+   * - E3
+     - ``dec1b1a`` (5)
+     - ECO in rounds, extracted
+     - +0.089
+     - 0.000
+     - +0.050 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
+   * - E4
+     - ``dec1b1a``
+     - ECO in rounds, test ports freed
+     - +0.089
+     - 0.000
+     - +0.050 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -253,6 +275,8 @@ their first commit in ``45d9831``.
 (3) Estimated from placement, before routing.
 
 (4) From the working tree of that commit in a copy of the checkout, with P5's placement.
+
+(5) Without the change to ``repair_design`` around the test ports that the commit also holds.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
 From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's from ``signoff`` (worst

@@ -42,14 +42,14 @@ set_input_delay -clock lane3_clk -max 10.0 [get_ports {lane3_valid lane3_data*}]
 set_input_delay -clock lane3_clk -min 1.5 [get_ports {lane3_valid lane3_data*}]
 
 # event output and busy, against the mean core clock arrival
-# 3.8 after the mean clock arrival, which is 0.731366 (late) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_output_delay -clock core_clk -max 3.068634 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 0 after the mean clock arrival, which is 0.661712 (early) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_output_delay -clock core_clk -min -0.661712 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 4.3 after the mean clock arrival, which is 0.731366 (late) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_input_delay -clock core_clk -max 5.031366 [get_ports evt_ready]
-# 0 after the mean clock arrival, which is 0.661712 (early) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_input_delay -clock core_clk -min 0.661712 [get_ports evt_ready]
+# 3.8 after the mean clock arrival, which is 0.790521 (late) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_output_delay -clock core_clk -max 3.009479 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 0 after the mean clock arrival, which is 0.715233 (early) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_output_delay -clock core_clk -min -0.715233 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 4.3 after the mean clock arrival, which is 0.790521 (late) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_input_delay -clock core_clk -max 5.090521 [get_ports evt_ready]
+# 0 after the mean clock arrival, which is 0.715233 (early) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_input_delay -clock core_clk -min 0.715233 [get_ports evt_ready]
 
 # ring, against the ring clock at its pin
 set_input_delay -clock ring_clk -max 25.0 [get_ports ring_in]
@@ -59,30 +59,30 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # scan outputs, driven in functional operation by the last flop of each chain, so each
 # chain's output is timed against the clock of its own domain
-# 4.255 after the mean clock arrival, which is 0.731366 (late) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_output_delay -clock core_clk -max 3.523634 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-# 0 after the mean clock arrival, which is 0.661712 (early) at g_lane[3].u_slot_table.g_entry[1].stored[13]/CLK
-set_output_delay -clock core_clk -min -0.661712 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 4.255 after the mean clock arrival, which is 0.790521 (late) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_output_delay -clock core_clk -max 3.464479 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 0 after the mean clock arrival, which is 0.715233 (early) at g_lane[0].u_slot_table.g_entry[8].stored[16]/CLK
+set_output_delay -clock core_clk -min -0.715233 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # 12.475 after the mean clock arrival, which is 0.249795 (late) at g_lane[0].u_aligner.span[11]/CLK
 set_output_delay -clock lane0_clk -max 12.225205 [get_ports {scan_out[8]}]
 # 0 after the mean clock arrival, which is 0.226005 (early) at g_lane[0].u_aligner.span[11]/CLK
 set_output_delay -clock lane0_clk -min -0.226005 [get_ports {scan_out[8]}]
-# 12.475 after the mean clock arrival, which is 0.258622 (late) at g_lane[1].u_elastic_buffer.storage[34]/CLK
-set_output_delay -clock lane1_clk -max 12.216378 [get_ports {scan_out[9]}]
-# 0 after the mean clock arrival, which is 0.233992 (early) at g_lane[1].u_elastic_buffer.storage[34]/CLK
-set_output_delay -clock lane1_clk -min -0.233992 [get_ports {scan_out[9]}]
-# 12.475 after the mean clock arrival, which is 0.262789 (late) at g_lane[2].u_elastic_buffer.storage[279]/CLK
-set_output_delay -clock lane2_clk -max 12.212212 [get_ports {scan_out[10]}]
-# 0 after the mean clock arrival, which is 0.237761 (early) at g_lane[2].u_elastic_buffer.storage[279]/CLK
-set_output_delay -clock lane2_clk -min -0.237761 [get_ports {scan_out[10]}]
+# 12.475 after the mean clock arrival, which is 0.258647 (late) at g_lane[1].u_elastic_buffer.storage[34]/CLK
+set_output_delay -clock lane1_clk -max 12.216354 [get_ports {scan_out[9]}]
+# 0 after the mean clock arrival, which is 0.234014 (early) at g_lane[1].u_elastic_buffer.storage[34]/CLK
+set_output_delay -clock lane1_clk -min -0.234014 [get_ports {scan_out[9]}]
+# 12.475 after the mean clock arrival, which is 0.262775 (late) at g_lane[2].u_elastic_buffer.storage[279]/CLK
+set_output_delay -clock lane2_clk -max 12.212226 [get_ports {scan_out[10]}]
+# 0 after the mean clock arrival, which is 0.237749 (early) at g_lane[2].u_elastic_buffer.storage[279]/CLK
+set_output_delay -clock lane2_clk -min -0.237749 [get_ports {scan_out[10]}]
 # 12.475 after the mean clock arrival, which is 0.252721 (late) at g_lane[3].u_elastic_buffer.storage[59]/CLK
 set_output_delay -clock lane3_clk -max 12.222280 [get_ports {scan_out[11]}]
 # 0 after the mean clock arrival, which is 0.228652 (early) at g_lane[3].u_elastic_buffer.storage[59]/CLK
 set_output_delay -clock lane3_clk -min -0.228652 [get_ports {scan_out[11]}]
-# 25 after the mean clock arrival, which is 0.327657 (late) at u_ring_node.request_data[5]/CLK
-set_output_delay -clock ring_clk -max 24.672343 [get_ports {scan_out[12]}]
-# 0 after the mean clock arrival, which is 0.296451 (early) at u_ring_node.request_data[5]/CLK
-set_output_delay -clock ring_clk -min -0.296451 [get_ports {scan_out[12]}]
+# 25 after the mean clock arrival, which is 0.327679 (late) at u_ring_node.request_data[5]/CLK
+set_output_delay -clock ring_clk -max 24.672321 [get_ports {scan_out[12]}]
+# 0 after the mean clock arrival, which is 0.296471 (early) at u_ring_node.request_data[5]/CLK
+set_output_delay -clock ring_clk -min -0.296471 [get_ports {scan_out[12]}]
 
 # crossings
 # The functional clocks are asynchronous. Each crossing is a Gray pointer, a toggle

@@ -42,14 +42,14 @@ set_input_delay -clock lane3_clk -max 10.0 [get_ports {lane3_valid lane3_data*}]
 set_input_delay -clock lane3_clk -min 1.5 [get_ports {lane3_valid lane3_data*}]
 
 # event output and busy, against the mean core clock arrival
-# 3.8 after the mean clock arrival, which is 1.648919 (late) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_output_delay -clock core_clk -max 2.151081 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 0 after the mean clock arrival, which is 1.491879 (early) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_output_delay -clock core_clk -min -1.491879 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 4.3 after the mean clock arrival, which is 1.648919 (late) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_input_delay -clock core_clk -max 5.948919 [get_ports evt_ready]
-# 0 after the mean clock arrival, which is 1.491879 (early) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_input_delay -clock core_clk -min 1.491879 [get_ports evt_ready]
+# 3.8 after the mean clock arrival, which is 1.760442 (late) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_output_delay -clock core_clk -max 2.039558 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 0 after the mean clock arrival, which is 1.592781 (early) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_output_delay -clock core_clk -min -1.592781 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 4.3 after the mean clock arrival, which is 1.760442 (late) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_input_delay -clock core_clk -max 6.060442 [get_ports evt_ready]
+# 0 after the mean clock arrival, which is 1.592781 (early) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_input_delay -clock core_clk -min 1.592781 [get_ports evt_ready]
 
 # ring, against the ring clock at its pin
 set_input_delay -clock ring_clk -max 25.0 [get_ports ring_in]
@@ -59,30 +59,30 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # scan outputs, driven in functional operation by the last flop of each chain, so each
 # chain's output is timed against the clock of its own domain
-# 4.255 after the mean clock arrival, which is 1.648919 (late) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_output_delay -clock core_clk -max 2.606081 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-# 0 after the mean clock arrival, which is 1.491879 (early) at g_lane[3].u_slot_table.g_entry[18].stored[15]/CLK
-set_output_delay -clock core_clk -min -1.491879 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 4.255 after the mean clock arrival, which is 1.760442 (late) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_output_delay -clock core_clk -max 2.494558 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 0 after the mean clock arrival, which is 1.592781 (early) at g_lane[2].u_slot_table.g_entry[9].stored[21]/CLK
+set_output_delay -clock core_clk -min -1.592781 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # 12.475 after the mean clock arrival, which is 0.581500 (late) at g_lane[0].u_elastic_buffer.storage[229]/CLK
 set_output_delay -clock lane0_clk -max 11.893501 [get_ports {scan_out[8]}]
 # 0 after the mean clock arrival, which is 0.526119 (early) at g_lane[0].u_elastic_buffer.storage[229]/CLK
 set_output_delay -clock lane0_clk -min -0.526119 [get_ports {scan_out[8]}]
-# 12.475 after the mean clock arrival, which is 0.604262 (late) at g_lane[1].u_elastic_buffer.storage[139]/CLK
-set_output_delay -clock lane1_clk -max 11.870738 [get_ports {scan_out[9]}]
-# 0 after the mean clock arrival, which is 0.546713 (early) at g_lane[1].u_elastic_buffer.storage[139]/CLK
-set_output_delay -clock lane1_clk -min -0.546713 [get_ports {scan_out[9]}]
-# 12.475 after the mean clock arrival, which is 0.596342 (late) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage1[0]/CLK
-set_output_delay -clock lane2_clk -max 11.878659 [get_ports {scan_out[10]}]
-# 0 after the mean clock arrival, which is 0.539547 (early) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage1[0]/CLK
-set_output_delay -clock lane2_clk -min -0.539547 [get_ports {scan_out[10]}]
+# 12.475 after the mean clock arrival, which is 0.604342 (late) at g_lane[1].u_elastic_buffer.storage[139]/CLK
+set_output_delay -clock lane1_clk -max 11.870658 [get_ports {scan_out[9]}]
+# 0 after the mean clock arrival, which is 0.546786 (early) at g_lane[1].u_elastic_buffer.storage[139]/CLK
+set_output_delay -clock lane1_clk -min -0.546786 [get_ports {scan_out[9]}]
+# 12.475 after the mean clock arrival, which is 0.596303 (late) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage1[0]/CLK
+set_output_delay -clock lane2_clk -max 11.878697 [get_ports {scan_out[10]}]
+# 0 after the mean clock arrival, which is 0.539512 (early) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage1[0]/CLK
+set_output_delay -clock lane2_clk -min -0.539512 [get_ports {scan_out[10]}]
 # 12.475 after the mean clock arrival, which is 0.577942 (late) at g_lane[3].u_aligner.newer_word[2]/CLK
 set_output_delay -clock lane3_clk -max 11.897058 [get_ports {scan_out[11]}]
 # 0 after the mean clock arrival, which is 0.522900 (early) at g_lane[3].u_aligner.newer_word[2]/CLK
 set_output_delay -clock lane3_clk -min -0.522900 [get_ports {scan_out[11]}]
-# 25 after the mean clock arrival, which is 0.793736 (late) at u_ring_node.out_position[4]/CLK
-set_output_delay -clock ring_clk -max 24.206264 [get_ports {scan_out[12]}]
-# 0 after the mean clock arrival, which is 0.718142 (early) at u_ring_node.out_position[4]/CLK
-set_output_delay -clock ring_clk -min -0.718142 [get_ports {scan_out[12]}]
+# 25 after the mean clock arrival, which is 0.793780 (late) at u_ring_node.out_position[4]/CLK
+set_output_delay -clock ring_clk -max 24.206220 [get_ports {scan_out[12]}]
+# 0 after the mean clock arrival, which is 0.718183 (early) at u_ring_node.out_position[4]/CLK
+set_output_delay -clock ring_clk -min -0.718183 [get_ports {scan_out[12]}]
 
 # crossings
 # The functional clocks are asynchronous. Each crossing is a Gray pointer, a toggle

@@ -42,14 +42,14 @@ set_input_delay -clock lane3_clk -max 10.0 [get_ports {lane3_valid lane3_data*}]
 set_input_delay -clock lane3_clk -min 1.5 [get_ports {lane3_valid lane3_data*}]
 
 # event output and busy, against the mean core clock arrival
-# 3.8 after the mean clock arrival, which is 1.059542 (late) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_output_delay -clock core_clk -max 2.740458 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 0 after the mean clock arrival, which is 0.958633 (early) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_output_delay -clock core_clk -min -0.958633 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
-# 4.3 after the mean clock arrival, which is 1.059542 (late) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_input_delay -clock core_clk -max 5.359542 [get_ports evt_ready]
-# 0 after the mean clock arrival, which is 0.958633 (early) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_input_delay -clock core_clk -min 0.958633 [get_ports evt_ready]
+# 3.8 after the mean clock arrival, which is 1.138959 (late) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_output_delay -clock core_clk -max 2.661041 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 0 after the mean clock arrival, which is 1.030487 (early) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_output_delay -clock core_clk -min -1.030487 [get_ports {evt_data* evt_valid evt_sof evt_eof busy}]
+# 4.3 after the mean clock arrival, which is 1.138959 (late) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_input_delay -clock core_clk -max 5.438959 [get_ports evt_ready]
+# 0 after the mean clock arrival, which is 1.030487 (early) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_input_delay -clock core_clk -min 1.030487 [get_ports evt_ready]
 
 # ring, against the ring clock at its pin
 set_input_delay -clock ring_clk -max 25.0 [get_ports ring_in]
@@ -59,30 +59,30 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_out]
 
 # scan outputs, driven in functional operation by the last flop of each chain, so each
 # chain's output is timed against the clock of its own domain
-# 4.255 after the mean clock arrival, which is 1.059542 (late) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_output_delay -clock core_clk -max 3.195458 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
-# 0 after the mean clock arrival, which is 0.958633 (early) at g_lane[3].u_slot_table.g_entry[19].stored[38]/CLK
-set_output_delay -clock core_clk -min -0.958633 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 4.255 after the mean clock arrival, which is 1.138959 (late) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_output_delay -clock core_clk -max 3.116041 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+# 0 after the mean clock arrival, which is 1.030487 (early) at g_lane[0].u_slot_table.g_entry[11].stored[36]/CLK
+set_output_delay -clock core_clk -min -1.030487 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 # 12.475 after the mean clock arrival, which is 0.370137 (late) at g_lane[0].u_elastic_buffer.u_sync_read_gray.stage1[4]/CLK
 set_output_delay -clock lane0_clk -max 12.104864 [get_ports {scan_out[8]}]
 # 0 after the mean clock arrival, which is 0.334886 (early) at g_lane[0].u_elastic_buffer.u_sync_read_gray.stage1[4]/CLK
 set_output_delay -clock lane0_clk -min -0.334886 [get_ports {scan_out[8]}]
-# 12.475 after the mean clock arrival, which is 0.384357 (late) at g_lane[1].u_elastic_buffer.storage[16]/CLK
-set_output_delay -clock lane1_clk -max 12.090644 [get_ports {scan_out[9]}]
-# 0 after the mean clock arrival, which is 0.347752 (early) at g_lane[1].u_elastic_buffer.storage[16]/CLK
-set_output_delay -clock lane1_clk -min -0.347752 [get_ports {scan_out[9]}]
-# 12.475 after the mean clock arrival, which is 0.383922 (late) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage2[3]/CLK
-set_output_delay -clock lane2_clk -max 12.091079 [get_ports {scan_out[10]}]
-# 0 after the mean clock arrival, which is 0.347358 (early) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage2[3]/CLK
-set_output_delay -clock lane2_clk -min -0.347358 [get_ports {scan_out[10]}]
+# 12.475 after the mean clock arrival, which is 0.384401 (late) at g_lane[1].u_elastic_buffer.storage[16]/CLK
+set_output_delay -clock lane1_clk -max 12.090599 [get_ports {scan_out[9]}]
+# 0 after the mean clock arrival, which is 0.347792 (early) at g_lane[1].u_elastic_buffer.storage[16]/CLK
+set_output_delay -clock lane1_clk -min -0.347792 [get_ports {scan_out[9]}]
+# 12.475 after the mean clock arrival, which is 0.383898 (late) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage2[3]/CLK
+set_output_delay -clock lane2_clk -max 12.091102 [get_ports {scan_out[10]}]
+# 0 after the mean clock arrival, which is 0.347336 (early) at g_lane[2].u_elastic_buffer.u_sync_read_gray.stage2[3]/CLK
+set_output_delay -clock lane2_clk -min -0.347336 [get_ports {scan_out[10]}]
 # 12.475 after the mean clock arrival, which is 0.370514 (late) at g_lane[3].u_elastic_buffer.storage[96]/CLK
 set_output_delay -clock lane3_clk -max 12.104487 [get_ports {scan_out[11]}]
 # 0 after the mean clock arrival, which is 0.335227 (early) at g_lane[3].u_elastic_buffer.storage[96]/CLK
 set_output_delay -clock lane3_clk -min -0.335227 [get_ports {scan_out[11]}]
-# 25 after the mean clock arrival, which is 0.499997 (late) at u_ring_node.request_data[6]/CLK
-set_output_delay -clock ring_clk -max 24.500003 [get_ports {scan_out[12]}]
-# 0 after the mean clock arrival, which is 0.452379 (early) at u_ring_node.request_data[6]/CLK
-set_output_delay -clock ring_clk -min -0.452379 [get_ports {scan_out[12]}]
+# 25 after the mean clock arrival, which is 0.500035 (late) at u_ring_node.request_data[6]/CLK
+set_output_delay -clock ring_clk -max 24.499965 [get_ports {scan_out[12]}]
+# 0 after the mean clock arrival, which is 0.452412 (early) at u_ring_node.request_data[6]/CLK
+set_output_delay -clock ring_clk -min -0.452412 [get_ports {scan_out[12]}]
 
 # crossings
 # The functional clocks are asynchronous. Each crossing is a Gray pointer, a toggle

@@ -24,14 +24,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# 20 after the mean clock arrival, which is 0.653932 (late) at g_lane[1].u_slot_table.head_crossing[11]/CLK
-set_input_delay -clock test_clk -max 20.653932 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 0 after the mean clock arrival, which is 0.591653 (early) at g_lane[1].u_slot_table.head_crossing[11]/CLK
-set_input_delay -clock test_clk -min 0.591653 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 20 after the mean clock arrival, which is 0.653932 (late) at g_lane[1].u_slot_table.head_crossing[11]/CLK
-set_output_delay -clock test_clk -max 19.346068 [all_outputs]
-# 0 after the mean clock arrival, which is 0.591653 (early) at g_lane[1].u_slot_table.head_crossing[11]/CLK
-set_output_delay -clock test_clk -min -0.591653 [all_outputs]
+# 20 after the mean clock arrival, which is 0.704610 (late) at g_lane[0].u_slot_table.g_entry[12].stored[18]/CLK
+set_input_delay -clock test_clk -max 20.704610 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 0 after the mean clock arrival, which is 0.637504 (early) at g_lane[0].u_slot_table.g_entry[12].stored[18]/CLK
+set_input_delay -clock test_clk -min 0.637504 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 20 after the mean clock arrival, which is 0.704610 (late) at g_lane[0].u_slot_table.g_entry[12].stored[18]/CLK
+set_output_delay -clock test_clk -max 19.295390 [all_outputs]
+# 0 after the mean clock arrival, which is 0.637504 (early) at g_lane[0].u_slot_table.g_entry[12].stored[18]/CLK
+set_output_delay -clock test_clk -min -0.637504 [all_outputs]
 
 # functional crossings
 # In shift every flop loads its scan input, so the functional paths between the domains'

@@ -24,14 +24,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# 20 after the mean clock arrival, which is 1.479208 (late) at g_lane[1].u_event_buffer.read_data[5]/CLK
-set_input_delay -clock test_clk -max 21.479208 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 0 after the mean clock arrival, which is 1.338331 (early) at g_lane[1].u_event_buffer.read_data[5]/CLK
-set_input_delay -clock test_clk -min 1.338331 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 20 after the mean clock arrival, which is 1.479208 (late) at g_lane[1].u_event_buffer.read_data[5]/CLK
-set_output_delay -clock test_clk -max 18.520792 [all_outputs]
-# 0 after the mean clock arrival, which is 1.338331 (early) at g_lane[1].u_event_buffer.read_data[5]/CLK
-set_output_delay -clock test_clk -min -1.338331 [all_outputs]
+# 20 after the mean clock arrival, which is 1.572236 (late) at g_lane[3].u_slot_table.second_select[10]/CLK
+set_input_delay -clock test_clk -max 21.572236 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 0 after the mean clock arrival, which is 1.422500 (early) at g_lane[3].u_slot_table.second_select[10]/CLK
+set_input_delay -clock test_clk -min 1.422500 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 20 after the mean clock arrival, which is 1.572236 (late) at g_lane[3].u_slot_table.second_select[10]/CLK
+set_output_delay -clock test_clk -max 18.427764 [all_outputs]
+# 0 after the mean clock arrival, which is 1.422500 (early) at g_lane[3].u_slot_table.second_select[10]/CLK
+set_output_delay -clock test_clk -min -1.422500 [all_outputs]
 
 # functional crossings
 # In shift every flop loads its scan input, so the functional paths between the domains'

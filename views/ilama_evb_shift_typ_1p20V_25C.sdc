@@ -24,14 +24,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# 20 after the mean clock arrival, which is 0.953640 (late) at u_event_builder.first_read[32]/CLK
-set_input_delay -clock test_clk -max 20.953640 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 0 after the mean clock arrival, which is 0.862817 (early) at u_event_builder.first_read[32]/CLK
-set_input_delay -clock test_clk -min 0.862817 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
-# 20 after the mean clock arrival, which is 0.953640 (late) at u_event_builder.first_read[32]/CLK
-set_output_delay -clock test_clk -max 19.046360 [all_outputs]
-# 0 after the mean clock arrival, which is 0.862817 (early) at u_event_builder.first_read[32]/CLK
-set_output_delay -clock test_clk -min -0.862817 [all_outputs]
+# 20 after the mean clock arrival, which is 1.017200 (late) at g_lane[3].u_event_buffer.read_data[54]/CLK
+set_input_delay -clock test_clk -max 21.017200 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 0 after the mean clock arrival, which is 0.920324 (early) at g_lane[3].u_event_buffer.read_data[54]/CLK
+set_input_delay -clock test_clk -min 0.920324 [get_ports {rst_n lane*_valid lane*_data* evt_ready ring_in test_mode scan_en scan_in*}]
+# 20 after the mean clock arrival, which is 1.017200 (late) at g_lane[3].u_event_buffer.read_data[54]/CLK
+set_output_delay -clock test_clk -max 18.982800 [all_outputs]
+# 0 after the mean clock arrival, which is 0.920324 (early) at g_lane[3].u_event_buffer.read_data[54]/CLK
+set_output_delay -clock test_clk -min -0.920324 [all_outputs]
 
 # functional crossings
 # In shift every flop loads its scan input, so the functional paths between the domains'
