@@ -6,9 +6,10 @@ north of the link macro row, takes the four lanes and drives the event stream on
 and reaches the chip clock, reset, ring and scan pins on its north edge. Ports, formats, registers
 and resets are specified in the Interface document.
 
-The block is not signed off yet. Figures in these notes that come from a run name it. They are
-from runs F1 (the first pass to GDS and sign-off) and F2 (the closure pass), and they are
-replaced by the figures of the signed-off run at release.
+The block is signed off: run F3 of ``make signoff``, from a clean clone of commit ``a6302d8``,
+ended SIGNOFF PASS in both modes at every corner (run record Closure pass, section Clean clone
+and sign-off (F3)). Figures in these notes that come from a run name it; unless stated
+otherwise they are from F3.
 
 Outline and pins
 ----------------
@@ -46,7 +47,8 @@ The north edge carries ``core_clk`` at its centre. West of it are ``rst_n``, ``b
 pairs ``scan_in[K]``, ``scan_out[K]`` for chains 0 to 12, all at a pitch of 19.20 um. The block
 has 174 signal pins, 140 on the south edge and 34 on the north edge. Every signal pin is a
 Metal2 shape 0.30 um wide and 1.00 um long at the die edge. The pin table ``ilama_evb_pins.rst``
-and the abstract give every position.
+(committed under ``views/`` and included at the end of these notes) and the abstract give every
+position.
 
 Hand-off views
 --------------
@@ -56,7 +58,8 @@ after ``make signoff``. It reads ``final.odb`` and ``final.gds`` from the build 
 sign-off's results from ``build/signoff/ilama_evb``, and writes the views to
 ``build/ilama_evb/handoff``. It never starts a stage of the flow. Each view has its own check,
 whose result lines are kept in ``handoff/checks``, and ``MANIFEST`` is written only once every
-check has passed. No hand-off has been made yet.
+check has passed. The release hand-off was made from run F3's database in the clean clone; every
+check passed, and the manifest and check lines are in the release record (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -189,9 +192,9 @@ models already time every port path through the block's own trees.
      - ``typ_1p20V_25C``
      - ``fast_1p32V_m40C``
    * - ``core_clk``
-     - 1.943 ns
+     - 2.115 ns
      - not measured
-     - 0.929 ns
+     - 1.043 ns
    * - ``lane0_clk`` to ``lane3_clk``
      - 0.597 to 0.629 ns
      - not measured
@@ -201,13 +204,13 @@ models already time every port path through the block's own trees.
      - not measured
      - 0.333 ns
 
-The figures come from the own clock check on the final database of run F2, with extracted
+The figures come from the own clock check on the final database of run F3, with extracted
 parasitics. Insertion delay there is the latest late arrival at any register or macro clock pin
-of the tree. The skew in the same run was 0.573 ns on the core tree at the slow corner (0.322 ns
+of the tree. The skew in the same run was 0.592 ns on the core tree at the slow corner (0.348 ns
 at the fast corner) and at most 0.052 ns on a lane tree, against targets of 2.7 ns insertion on
 every tree, 0.6 ns skew on the core tree and 0.5 ns on each lane tree (the Specification,
-section Clock structure). The check does not time the typical corner. The figures are replaced
-by those of the signed-off run at release.
+section Clock structure). The core tree's skew is within 8 ps of its target. The check does not
+time the typical corner.
 
 The only paths between clocks are inside the block, and each uses one of the schemes below. They
 are constrained in the block's own SDC, so the top needs no exception for them.
@@ -303,7 +306,7 @@ top.
 The lane inputs are timed against the recovered clock at the pin, because the deserializer
 launches them on that clock. The budget holds at the block pins, so the top must route each
 lane's clock and data from the deserializer with matched delay. The lane trees inside the block
-are kept short to meet the 1.5 ns minimum (0.629 ns at most at the slow corner in run F2).
+are kept short to meet the 1.5 ns minimum (0.629 ns at most at the slow corner in run F3).
 
 The core ports are timed against the mean arrival of ``core_clk`` at the block's registers at
 each corner. Their registers are balanced to 0.5 ns around that mean, and the hand-off SDC and
@@ -393,8 +396,8 @@ crossings are the block's feed points. The static IR-drop figure assumed the chi
    * - Feed points
      - Every crossing with a TopMetal1 strap of the same net, 8 rows of 70 (560 for each net)
 
-With these feed points run F2 gave a static drop of 0.241% on ``VDD`` and 0.357% on ``VSS``, at
-60.32 mW, the power of the workload run at the typical corner. The limit of 3% per rail is shared
+With these feed points run F3 gave a static drop of 0.252% on ``VDD`` and 0.368% on ``VSS``, at
+60.55 mW, the power of the workload run at the typical corner. The limit of 3% per rail is shared
 between the block and the chip top, because their drops add. The block takes 2%, from the feed
 points to every cell and macro, and leaves 1% to the chip's grid from the pads to the feed
 points. ``make power-sources`` writes the feed points from the final database into the sign-off
@@ -507,7 +510,7 @@ the build folder), which lists every chain's flops in shift order from ``scan_in
 placement. The core flops are cut into eight strips of equal count from west to east, and each
 chain runs through its strip in bands of 50 um, alternately west to east and back. No chain
 mixes clock domains, so none needs a lockup latch, and the first stage of every synchronizer is
-followed by its own second stage. Run F1's shift simulation of the final database passed through
+followed by its own second stage. The shift simulation of run F3's final database passed through
 all 13 chains (9,872 flops).
 
 The test follows these steps:
@@ -527,9 +530,7 @@ dropped in shift because every flop then loads its scan input.
 Checks not run
 --------------
 
-Run F2 failed sign-off on 24 clock nets that its ECO stage left open and on one hold miss of
-0.044 ns at the fast corner (run record Closure pass, section Sign-off (F2)), and these misses
-are listed as pending. The checks below were not run at all.
+The checks below are not part of the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -539,15 +540,17 @@ are listed as pending. The checks below were not run at all.
    * - Extra rules of the kit's DRC deck
      - Switched off in the sign-off configuration (``extra_rules = false``). These rules take
        over an hour at this die size and are left out, as at a release of a block of over
-       10,000 cells. The main rules ran, in 1,374 s in run F2.
+       10,000 cells. The main rules ran and passed in run F3.
    * - Density rules of the kit's DRC deck
      - Not enabled in the sign-off configuration. The block's GDS carries no density fill, so
        density can only be judged on the chip after its fill.
    * - Stricter antenna deck on the nets into the macro pins
      - Sign-off's antenna check reads the database by the technology LEF's rules and sees a
        macro pin only through the macro's LEF. The kit's KLayout antenna deck passes most nets
-       whose driver is joined only through a higher metal. A stricter copy of that deck finds
-       these in the GDS, but it is not part of sign-off and was not run on the GDS of run F2.
+       whose driver is joined only through a higher metal. A stricter copy of that deck, with
+       only a diode of more than 0.16 um2 exempting a gate, finds these in the GDS. It is not
+       part of sign-off. It was run by hand, outside the flow, on the GDS of ECO run E3 (36
+       minutes, no marker in 31 categories); its run on F3's GDS is in the release record.
    * - Capture in scan test
      - Timed in neither mode, because ``func`` holds ``test_mode`` low and ``shift`` holds
        ``scan_en`` high. The paths within a domain are those of the functional mode at a slower
@@ -560,3 +563,5 @@ cover the block, and the chip's density check includes it.
 
 The abstract carries no antenna values, so the chip's own antenna check does not see the gates
 behind the block's input pins. Those nets should be checked in the chip's GDS.
+
+.. include:: ../views/ilama_evb_pins.rst

@@ -266,6 +266,39 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      -
      -
+   * - R7
+     - ``82a480e`` (6)
+     - detailed route, clean clone
+     - -0.278
+     - -1.034
+     - +0.013 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
+   * - E5
+     - ``32425ae`` (6)
+     - ECO in rounds, clean clone
+     - +0.078
+     - 0.000
+     - +0.050 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
+   * - F3
+     - ``a6302d8`` (6)
+     - GDS and ``make signoff``, SIGNOFF PASS
+     - +0.078
+     - 0.000
+     - +0.008 (fast, shift output)
+     - 0.592
+     - 0
+     - 0
+     - 55,329
+     - 1.191
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -278,9 +311,14 @@ their first commit in ``45d9831``.
 
 (5) Without the change to ``repair_design`` around the test ports that the commit also holds.
 
+(6) One clean clone with an empty build: synthesis to detailed route at ``82a480e``, then the
+clone was pulled to ``32425ae`` for the ECO and finish stages and to ``a6302d8`` (the views of
+E5's database) for ``make signoff``. The pulls changed no input of the stages already run, whose
+stamps stayed.
+
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
-From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's from ``signoff`` (worst
-of both modes and three corners for hold).
+From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's and F3's from ``signoff``
+(worst of both modes and three corners for hold).
 Overflow is a global-route estimate, which placement does not run; DRC is not run before
 routing.
 
@@ -294,3 +332,4 @@ Records
    first_pass
    routed_pass
    closure
+   release

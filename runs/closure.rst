@@ -369,3 +369,112 @@ signed-off database; the timed skew runs below were started on it because they t
 The stricter antenna deck of the closing notes for this kit (the kit's KLayout antenna deck with
 a diode counted only where it is larger than 0.16 um2, as a run-time copy outside the checkout)
 ran on E3's GDS in 36 minutes and reported no marker in any of its 31 categories.
+
+Clean clone and sign-off (F3)
+-----------------------------
+
+The sign-off of this pass comes from one clone of the repository with an empty build, every
+stage from committed scripts:
+
+- ``make route`` at ``82a480e``: synthesis 64 s, placement 1,110 s, clock trees 783 s, global
+  route 1,325 s, detailed route 5,042 s (run R7). The route stage's SPEF equals R6's line for line
+  apart from its date, so placement to routing repeat exactly at their fixed thread counts.
+- ``git pull`` to ``32425ae`` and ``make finish``: the ECO (run E5, 4,706 s) and the finish stage
+  (43 s). The pull changed no input of the earlier stages, and make did not redo them.
+- ``make handoff-build``, whose text views were committed in ``a6302d8``; ``git pull`` to it and
+  ``make signoff SIGNOFF_FLAGS=--record``, which redid no stage, built the views again, ran the
+  own checks and then the sign-off command (29 minutes).
+
+The stages took 3 hours 38 minutes from synthesis to GDS, with other runs beside them on the
+machine. E5's report (``reports/7_eco_timing.txt``)::
+
+   before slow: setup wns -0.278 tns -1.034, hold wns 0.070 tns 0.000
+   before fast: setup wns 2.550 tns 0.000, hold wns 0.013 tns 0.000
+   before: 57 pins over a slew, capacitance or fanout limit
+   before: 0 open nets
+   before: 2 shift removal pins under 0.05 ns
+   round 1 slow: setup wns 0.058 tns 0.000, hold wns 0.086 tns 0.000
+   round 1 fast: setup wns 2.550 tns 0.000, hold wns -0.044 tns -0.044
+   round 1: 0 pins over a slew, capacitance or fanout limit
+   round 1: 24 open nets
+   round 1: 0 shift removal pins under 0.05 ns
+   round 2 slow: setup wns 0.078 tns 0.000, hold wns 0.180 tns 0.000
+   round 2 fast: setup wns 2.550 tns 0.000, hold wns 0.050 tns 0.000
+   round 2: 0 pins over a slew, capacitance or fanout limit
+   round 2: 0 open nets
+   round 2: 0 shift removal pins under 0.05 ns
+
+Round 1 put an ``sg13g2_dlygate4sd1_1`` before both reset pins of ``u_reset_core`` and added or
+resized 72 cells; its route again left the same 24 ``core_clk`` nets open, and round 2 routed them
+again with 17 repair cells. The router reached zero markers in each route of both rounds, and
+the antenna rounds added 4 and 1 diodes.
+
+::
+
+   SIGNOFF PASS ilama_evb: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's workspace, where the locked
+files are not present; ``signoff/ilama_evb.limits.toml`` is the locked file, copied unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - F2
+     - F3
+   * - Setup, slow corner
+     - +0.058 ns
+     - +0.078 ns (lane 3 word FIFO ``read_addr[0]`` to decoder ``window[63]``)
+   * - Hold, fast corner
+     - -0.044 ns
+     - +0.050 ns (func, scan hop in the lane 1 slot table), +0.037 ns (shift)
+   * - Output hold, shift, fast corner
+     - not recorded
+     - +0.008 ns (``ring_out``), the worst hold figure of the run
+   * - Removal, shift, fast corner
+     - not recorded
+     - +0.101 ns (``rst_n`` to ``u_reset_core.stage1``)
+   * - Routing, LVS, parasitics
+     - 24 clock nets open
+     - 0 opens of 55,442 signal nets, 0 shorts, 0 rule markers
+   * - DRC (main rules), antenna
+     - pass
+     - pass
+   * - Power, typical corner, workload
+     - 60.32 mW
+     - 60.55 mW
+   * - IR drop, VDD and VSS
+     - 0.241%, 0.357%
+     - 0.252%, 0.368%
+   * - Core clock skew and insertion, slow corner (own check)
+     - 0.573 ns, 1.943 ns
+     - 0.592 ns, 2.115 ns
+   * - Lane clock skew and insertion, slow corner (own check)
+     - 0.052 ns, 0.629 ns
+     - 0.052 ns, 0.629 ns
+   * - Gray buses, delay and spread (own check)
+     - 0.525 ns, 0.159 ns
+     - 0.526 ns, 0.159 ns
+
+The own checks all passed: floorplan 11 of 11, clocks, Gray buses, reset simulation and shift
+simulation through 13 chains of 9,872 flops. The figures are in ``runs/signoff.csv``.
+
+Margins, as item 10 of this pass asks to keep:
+
+- Core clock skew is 0.592 ns of 0.6 ns (F1 0.510 ns). F2's 0.573 ns was read with 24 clock nets
+  partly missing; with every net whole the core flops' spread over the whole die costs 82 ps
+  against F1. The latest sinks are the lane 2 elastic buffers' core-side flops and the earliest
+  the lane 0 slot table. This is the thinnest margin of the block.
+- Hold at the fast corner is met by 0.050 ns inside the block, the ECO's margin, and by 0.008 ns
+  on the shift-mode output ``ring_out``, whose budget is a minimum output delay of 0 against the
+  mean arrival of the test clock.
+
+Noticed and left:
+
+- The ECO's detailed route leaves the same 24 ``core_clk`` nets open in every first round on this
+  database; the second round is spent on routing them again (about 40 minutes).
+- The incremental global route of the ECO writes its congestion report (two gcells of horizontal
+  overflow, which detailed routing cleared) to a file with an unreadable name in the working
+  folder instead of ``reports/7_eco_congestion.rpt``. The file shows up as untracked in the clone.
+- Detailed routing of the route stage took 84 minutes here against 69 in R6, with other runs on
+  the machine; the whole flow to sign-off is about 4 hours 10 minutes.

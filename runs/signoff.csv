@@ -2,16 +2,16 @@ name,figure,value
 ilama_evb,bench_element_bits,24
 ilama_evb,bench_lane_mbps,2565.1
 ilama_evb,bench_latency_cycles,11
-ilama_evb,cell_area_um2,1.19039e+06
+ilama_evb,cell_area_um2,1.1907e+06
 ilama_evb,core_area_um2,4.24625e+06
 ilama_evb,die_area_um2,4.50649e+06
 ilama_evb,excepted_endpoints,3341
 ilama_evb,exceptions,30
-ilama_evb,hold_slack_ns,-0.044052
+ilama_evb,hold_slack_ns,0.008231
 ilama_evb,max_delays_ns,4
 ilama_evb,period_ns,8.51
-ilama_evb,power_mw,60.3215
-ilama_evb,setup_slack_ns,0.057815
+ilama_evb,power_mw,60.5538
+ilama_evb,setup_slack_ns,0.078118
 ilama_evb,synth_cells,45371
 ilama_evb,timed_endpoints,50979
-ilama_evb,wire_length_um,4.04592e+06
+ilama_evb,wire_length_um,4.04641e+06
