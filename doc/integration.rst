@@ -549,8 +549,9 @@ The checks below are not part of the sign-off run.
        macro pin only through the macro's LEF. The kit's KLayout antenna deck passes most nets
        whose driver is joined only through a higher metal. A stricter copy of that deck, with
        only a diode of more than 0.16 um2 exempting a gate, finds these in the GDS. It is not
-       part of sign-off. It was run by hand, outside the flow, on the GDS of ECO run E3 (36
-       minutes, no marker in 31 categories); its run on F3's GDS is in the release record.
+       part of sign-off. It was run by hand, outside the flow, on the GDS of run F3 (32
+       minutes, no marker in 31 categories, release record); it was not seen to fail on a bad
+       input.
    * - Capture in scan test
      - Timed in neither mode, because ``func`` holds ``test_mode`` low and ``shift`` holds
        ``scan_en`` high. The paths within a domain are those of the functional mode at a slower
