@@ -299,6 +299,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 55,329
      - 1.191
+   * - F4
+     - ``a2a6886``
+     - GDS and ``make signoff`` in a new clone on a replaced machine, SIGNOFF PASS
+     - +0.078
+     - 0.000
+     - +0.008 (fast, shift output)
+     -
+     - 0
+     - 0
+     - 55,329
+     - 1.191
+   * - F5
+     - ``36aff94``
+     - GDS and ``make signoff`` in a new clone on a replaced machine, SIGNOFF PASS
+     - +0.078
+     - 0.000
+     - +0.008 (fast, shift output)
+     - 0.592
+     - 0
+     - 0
+     - 55,329
+     - 1.191
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -316,8 +338,10 @@ clone was pulled to ``32425ae`` for the ECO and finish stages and to ``a6302d8``
 E5's database) for ``make signoff``. The pulls changed no input of the stages already run, whose
 stamps stayed.
 
+F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
+
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
-From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's and F3's from ``signoff``
+From R4 on, WNS, TNS and hold come from extracted parasitics, and F1's and F3's to F5's from ``signoff``
 (worst of both modes and three corners for hold).
 Overflow is a global-route estimate, which placement does not run; DRC is not run before
 routing.
