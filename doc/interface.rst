@@ -5,6 +5,10 @@ ILAMA-EVB is seen from outside through four lane inputs, one event output stream
 serial configuration ring and the reset and scan pins. This document gives every port, format,
 register and rule that a testbench needs to predict the block's outputs.
 
+It describes release 1.1. Release 1.0 differs only in ``busy``: it has no ``BUSY_RELEASE`` register
+(8'h0C reads as 0) and no ``over`` flag, and its ``busy`` is high in the cycle after an enabled
+lane's occupancy is above ``BUSY_LIMIT``.
+
 Parameters
 ----------
 
@@ -349,9 +353,23 @@ header-trailer mode. At the start of each fragment the lane leaves header-traile
 occupancy is below ``HT_LIMIT``; otherwise the fragment is stored with no elements and flagged
 truncated.
 
-``busy`` is high while any enabled lane is in header-trailer mode, has an occupancy above
-``BUSY_LIMIT``, or holds more than ``SLOT_BUSY_LIMIT`` completed slots. A lane whose slot table is
-full holds its decoder at the next fragment header until a slot is free.
+Each lane has an ``over`` flag in the core domain. On every core clock edge the flag of an enabled
+lane is set when the lane's occupancy is above ``BUSY_LIMIT``, cleared when the occupancy is at or
+below ``BUSY_RELEASE``, and otherwise kept. The flag of a disabled lane is cleared, and ``rst_n``
+clears every flag. The thresholds are compared with the values that the registers hold before the
+edge, so a written value is used from the core cycle after the register is updated.
+
+``busy`` is a register on ``core_clk``. It is high after an edge when, before that edge, an enabled
+lane was in header-trailer mode or held more than ``SLOT_BUSY_LIMIT`` completed slots, or when an
+enabled lane's ``over`` flag is set by that edge. With ``BUSY_RELEASE`` at or above ``BUSY_LIMIT``,
+which is always the case after reset, the flag equals "occupancy above ``BUSY_LIMIT``" and ``busy``
+is high in the cycle after a lane's occupancy exceeds ``BUSY_LIMIT``, as in release 1.0. With
+``BUSY_RELEASE`` below ``BUSY_LIMIT``, ``busy`` rises when the occupancy exceeds ``BUSY_LIMIT`` and
+stays high until the occupancy has fallen to ``BUSY_RELEASE`` or below.
+
+A lane reset releases the elements of the fragment in progress, and the flag follows the
+occupancy that remains. A lane whose slot table is full holds its decoder at the next fragment
+header until a slot is free.
 
 Configuration ring
 ------------------
@@ -462,6 +480,11 @@ ignored.
      - RO
      - 0
      - [15:0] heads dropped outside the window
+   * - 8'h0C
+     - ``BUSY_RELEASE``
+     - RW
+     - 9'd511
+     - [8:0] busy release threshold, in elements
    * - 8'h10 + K
      - ``FRAGMENT_COUNT``
      - RO
@@ -532,3 +555,15 @@ Outcomes where requests meet
      - The value before the count is returned.
    * - Two ring frames back to back
      - Both are carried out in order.
+   * - Ring write of ``BUSY_LIMIT`` or ``BUSY_RELEASE`` while a lane's ``over`` flag is set
+     - The flag is judged against the new values from the next core cycle. It is cleared only when
+       the occupancy is at or below the new ``BUSY_RELEASE``, and stays set while the occupancy is
+       above the new ``BUSY_LIMIT``.
+   * - ``LANE_ENABLE`` bit K cleared while lane K's ``over`` flag is set
+     - The flag is cleared at the next core edge and lane K no longer counts for ``busy``. When the
+       lane is enabled again, its flag is set only once its occupancy is above ``BUSY_LIMIT``.
+   * - ``LANE_RESET`` bit K set while lane K's ``over`` flag is set and a fragment is open
+     - The fragment's elements are released, and the flag follows the remaining occupancy: it is
+       cleared if that is at or below ``BUSY_RELEASE``.
+   * - Occupancy above ``BUSY_LIMIT`` and at or below ``BUSY_RELEASE`` in one cycle
+     - The flag is set. This can only occur with ``BUSY_RELEASE`` at or above ``BUSY_LIMIT``.
