@@ -106,7 +106,7 @@ $(HANDOFF_TOP)_$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)_$(2).model.sdc $(HANDOFF_WORK)
 	  $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl)
 
 $(HANDOFF_TOP)_$(1)_$(2).lib: $(HANDOFF_TOP).v $(HANDOFF_TOP)_$(2).spef $(HANDOFF_WORK)/$(1)_$(2).model.sdc \
-    flow/handoff/liberty.tcl $(HANDOFF_SETUP)
+    flow/handoff/liberty.tcl flow/handoff/liberty_order.py $(HANDOFF_SETUP)
 	$$(call handoff_step,liberty_$(1)_$(2),HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
 	  $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl)
 

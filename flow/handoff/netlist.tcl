@@ -12,6 +12,8 @@ foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] { $inst 
     lappend fillers [$master getName]
   }
 }
+# by name, because the masters above come in the order of their pointers
+set fillers [lsort $fillers]
 puts "netlist: [llength $fillers] masters without a signal pin left out: $fillers"
 
 write_verilog -remove_cells $fillers $handoff_dir/$design_name.v
