@@ -34,3 +34,85 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/source.sha256 flow/synth.tcl flow/register_n
 	BUILD_DIR=$(ECO_BUILD) SYNTH_NETLIST=$@ RTL_FILES="$(ECO_RTL_FILES)" \
 	  yosys -c flow/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
 	@grep -E "Chip area|cells$$" $(ECO_BUILD)/synth_stat.txt | tail -n 2
+
+# The ECO on release 1.0's signed-off database. The start is named by its absolute path, so
+# that these rules never start the 1.0 flow's own rules for it.
+ECO_START := $(abspath $(BUILD_DIR)/final.odb)
+ECO_START_SPEF := $(BUILD_DIR)/7_eco
+ECO_START_CHAINS := $(abspath $(REPORT_DIR)/scan_chains.txt)
+ECO_PATCH := $(ECO_BUILD)/patch
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_CHAINS := $(ECO_REPORTS)/scan_chains.txt
+ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+ECO_ENV = BUILD_DIR=$(ECO_BUILD) LOG_DIR=$(ECO_LOGS) REPORT_DIR=$(ECO_REPORTS) \
+  SYNTH_NETLIST=$(ECO_BUILD)/synth.v SCAN_CHAIN_FILE=$(ECO_CHAINS)
+
+ECO_STAGE_INPUTS := $(ECO_PATCH)/patch_cells.tcl $(ECO_PATCH)/cut.txt $(ECO_DIR)/eco.tcl $(ECO_DIR)/shift_hold.tcl \
+  $(SETUP_INPUTS) flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py flow/shift_removal.tcl \
+  scripts/check_clocks.tcl
+ECO_FINISH_INPUTS := $(ECO_BUILD)/7_eco.odb $(SETUP_INPUTS) flow/finish.tcl
+
+.PHONY: eco-cut eco-patch eco-route eco-finish eco-check-floorplan eco-check-shift eco-check-clocks eco-signoff-trial
+
+define eco_stamp
+	@mkdir -p $(ECO_STAMPS)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define eco_timed
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(ECO_LOGS)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+endef
+
+# the nets of the start that the patch reads
+eco-cut: $(ECO_PATCH)/cut.txt
+
+$(ECO_PATCH)/cut.txt: $(ECO_START) $(ECO_DIR)/find_cut.py
+	$(call eco_timed,eco_cut,python3 $(ECO_DIR)/find_cut.py $(ECO_START) --liberty $(ECO_LIBERTY) --out $@)
+
+# the patch, mapped as synthesis maps the design, and its cells as Tcl for the ECO stage
+eco-patch: $(ECO_PATCH)/patch_cells.tcl
+
+$(ECO_PATCH)/patch_cells.tcl: $(ECO_PATCH)/cut.txt $(ECO_DIR)/patch.sv $(ECO_DIR)/patch.py $(ECO_DIR)/patch_synth.tcl
+	python3 $(ECO_DIR)/patch.py wrapper $< --out $(ECO_PATCH)/cut.sv
+	PATCH_WRAPPER=$(ECO_PATCH)/cut.sv PATCH_PREFIX=$(ECO_PATCH)/patch \
+	  yosys -c $(ECO_DIR)/patch_synth.tcl > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }
+	python3 $(ECO_DIR)/patch.py tcl $(ECO_PATCH)/patch.json --out $@
+
+# patch, placement and routing in rounds on the start database
+eco-route: $(ECO_BUILD)/7_eco.odb
+
+$(ECO_STAMPS)/eco.sha256: $(ECO_PATCH)/patch_cells.tcl force
+	$(call eco_stamp,$(ECO_STAGE_INPUTS))
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_STAMPS)/eco.sha256 $(ECO_START)
+	$(call eco_timed,7_eco,$(ECO_ENV) IN_DB=$(ECO_START) OUT_DB=$@ START_SPEF=$(ECO_START_SPEF) \
+	  START_CHAINS=$(ECO_START_CHAINS) PATCH_DIR=$(ECO_PATCH) $(OPENROAD) $(ECO_DIR)/eco.tcl)
+
+# fill, final database and GDS, with release 1.0's finish stage
+eco-finish: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+
+$(ECO_STAMPS)/finish.sha256: $(ECO_BUILD)/7_eco.odb force
+	$(call eco_stamp,$(ECO_FINISH_INPUTS))
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/finish.sha256
+	$(call eco_timed,8_finish,$(ECO_ENV) IN_DB=$(ECO_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
+
+# the project's own checks on the ECO database, with its chain table
+eco-check-floorplan: $(ECO_BUILD)/final.odb
+	$(call eco_timed,check_floorplan,$(ECO_ENV) IN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl)
+
+eco-check-shift: $(ECO_BUILD)/final.odb scripts/shift_sim/run.py scripts/shift_sim/shift_tb.sv
+	$(call eco_timed,check_shift,$(ECO_ENV) python3 scripts/shift_sim/run.py $< --chains $(ECO_CHAINS) \
+	  --work $(ECO_BUILD)/shift_sim)
+
+eco-check-clocks: $(ECO_BUILD)/final.odb
+	$(call eco_timed,check_clocks,$(ECO_ENV) IN_DB=$< $(OPENROAD) scripts/check_clocks.tcl)
+
+# sign-off of the trial, without the groups that need the full bench
+eco-signoff-trial: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	signoff run $(ECO_CONFIG) --only frozen,equiv,routing,slack,clocks --out build/signoff_eco_trial -j 8

@@ -1,0 +1,787 @@
+source flow/setup.tcl
+# Eight threads, fixed, so that a run repeats exactly.
+set_thread_count 8
+
+if {$in_db eq ""} {
+  set in_db build/ilama_evb/final.odb
+}
+if {$out_db eq ""} {
+  set out_db $build_dir/7_eco.odb
+}
+set start_spef [env_or START_SPEF build/ilama_evb/7_eco]
+set start_chains [env_or START_CHAINS build/ilama_evb/reports/scan_chains.txt]
+set patch_dir [env_or PATCH_DIR $build_dir/patch]
+read_db $in_db
+source $rc_script
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set start [clock seconds]
+set_routing_resources $block
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source flow/lane_groups.tcl
+set congestion_report $report_dir/7_eco_congestion.rpt
+
+# Files that appear in the working folder: release 1.0's ECO stage left one there with a
+# control character in its name, so each routing call is followed by a look for new files.
+set known_files [glob -nocomplain -directory [pwd] -tails *]
+proc stray_files {step} {
+  set found {}
+  foreach name [glob -nocomplain -directory [pwd] -tails *] {
+    if {$name ni $::known_files} {
+      lappend found $name
+      lappend ::known_files $name
+    }
+  }
+  if {[llength $found]} {
+    set shown [lmap name $found {string map {\n \\n \r \\r \t \\t} $name}]
+    lappend ::stray "$step wrote [join $shown {, }] in [pwd]"
+    puts "eco: $step wrote [join $shown {, }] in [pwd]"
+  }
+}
+set stray {}
+
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {name pin} {
+  set net [[[find_inst $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $name/$pin is on no net"
+  }
+  return $net
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc violations {stage} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%s %s: setup wns %.3f tns %.3f, hold wns %.3f tns %.3f" $stage $corner \
+      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+  }
+  tee -quiet -variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  lappend lines "$stage: [regexp -all {\(VIOLATED\)} $limits] pins over a slew, capacitance or fanout limit"
+  puts [join $lines \n]
+  return $lines
+}
+
+# Extraction runs in a process of its own on the written database, because extraction in
+# this session drops the router's patches from the database in memory.
+proc extract_written {db prefix} {
+  set env_list [list IN_DB=$db EXTRACT_PREFIX=$prefix]
+  exec env {*}$env_list openroad -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+proc open_nets {spef list_file} {
+  set status [catch {exec python3 flow/spef_opens.py $spef --out $list_file 2>@ stderr} message options]
+  if {$status} {
+    set code [lindex [dict get $options -errorcode] end]
+    if {[lindex [dict get $options -errorcode] 0] ne "CHILDSTATUS" || $code != 1} {
+      error "eco: the open-net check could not read $spef: $message"
+    }
+  }
+  set channel [open $list_file]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  return [lsearch -all -inline -not -exact $names {}]
+}
+
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  return [lsearch -all -inline -not -exact $lines {}]
+}
+
+# Shift-mode checks and the core clock skew, each from a process of its own on the written
+# database: the removal check of release 1.0's ECO stage, the worst shift hold slack, and
+# the project's clock check, whose report is kept per round.
+proc shift_removals {db prefix list_file} {
+  set env_list [list IN_DB=$db EXTRACT_PREFIX=$prefix SHIFT_REMOVAL_OUT=$list_file]
+  exec env {*}$env_list openroad -exit -no_init -no_splash flow/shift_removal.tcl >@ stdout 2>@ stderr
+  return [read_lines $list_file]
+}
+
+proc shift_hold {db prefix list_file} {
+  set env_list [list IN_DB=$db EXTRACT_PREFIX=$prefix SHIFT_HOLD_OUT=$list_file]
+  exec env {*}$env_list openroad -exit -no_init -no_splash eco/busy_release/shift_hold.tcl >@ stdout 2>@ stderr
+  set slacks {}
+  foreach line [read_lines $list_file] {
+    lassign $line corner slack endpoint
+    dict set slacks $corner [list $slack $endpoint]
+  }
+  return $slacks
+}
+
+proc core_skew {db folder} {
+  file mkdir $folder
+  set env_list [list IN_DB=$db REPORT_DIR=$folder]
+  # the check stops with an error when a tree misses its limit, and its report still stands
+  catch {exec env {*}$env_list openroad -exit -no_init -no_splash scripts/check_clocks.tcl >@ stdout 2>@ stderr}
+  set skew {}
+  foreach line [read_lines $folder/check_clocks.txt] {
+    if {[regexp {^core_clk\s+slow\s+\d+\s+\S+\s+\S+\s+\S+\s+(\S+)\s+(\S+)} $line -> insertion value]} {
+      set skew $value
+    }
+  }
+  if {$skew eq ""} {
+    error "eco: no core_clk line at slow in $folder/check_clocks.txt"
+  }
+  file delete -force $folder/check_clocks
+  return $skew
+}
+
+proc delay_removal_pins {block round removals} {
+  set slacks {}
+  set pins {}
+  foreach line $removals {
+    lassign $line name corner slack
+    set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+    if {![dict exists $slacks $net] || $slack < [dict get $slacks $net]} {
+      dict set slacks $net $slack
+    }
+    if {![dict exists $pins $net] || [lsearch -exact [dict get $pins $net] $name] < 0} {
+      dict lappend pins $net $name
+    }
+  }
+  set count 0
+  dict for {net names} $pins {
+    set slack [dict get $slacks $net]
+    set cell [expr {$slack < -0.1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    incr count
+    set box [[$block findInst [file dirname [lindex $names 0]]] getBBox]
+    set location [list [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location $location \
+      -buffer_name busy_release_removal_delay_${round}_$count -net_name busy_release_removal_net_${round}_$count
+    puts "eco: $cell before [join $names {, }] (shift removal slack $slack ns)"
+  }
+}
+
+proc negative {removals} {
+  set found {}
+  foreach line $removals {
+    if {[lindex $line 2] < 0} {
+      lappend found $line
+    }
+  }
+  return $found
+}
+
+proc timing_needed {summary} {
+  foreach corner {slow fast} {
+    if {[worst_slack -max -scene $corner] < 0 || [worst_slack -min -scene $corner] < 0} {
+      return 1
+    }
+  }
+  return [expr {![string match "*: 0 pins*" [lindex $summary end]]}]
+}
+
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+proc instance_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Legalization of the cells that are new or changed since $masters: every other placed cell
+# is LOCKED through it, and PLACED again after it. Cells that a widened fixed cell now
+# overlaps stay free, as in release 1.0's ECO stage.
+proc legalize_changed {block masters} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  set crowded {}
+  foreach inst $changed {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        dict set crowded [$other getName] 1
+      }
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $crowded $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  join_lane_groups $block
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name [dict keys $crowded] {
+    lappend changed [$block findInst $name]
+  }
+  return [list $changed [dict size $crowded]]
+}
+
+proc touched_nets {block pins_before changed} {
+  set touched {}
+  set pins_after [net_pins $block]
+  dict for {name names} $pins_after {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $touched]
+}
+
+# timing repair, as in release 1.0's ECO stage
+proc repair_round {block round removals} {
+  set masters [instance_masters $block]
+  set pins_before [net_pins $block]
+
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 1 [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05
+  set_case_analysis 0 [get_ports scan_en]
+  delay_removal_pins $block $round $removals
+
+  lassign [legalize_changed $block $masters] changed crowded
+  puts "eco round $round: [expr {[llength $changed] - $crowded}] cells added or resized, $crowded beside them free to move"
+  return [touched_nets $block $pins_before $changed]
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The patch: its flops, named as synthesis names them, and the mapped gates of
+# eco/busy_release/patch.sv, joined to the nets that find_cut.py found.
+proc build_patch {block} {
+  set cut {}
+  foreach line [read_lines $::patch_dir/cut.txt] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line port kind name polarity
+    if {$kind eq "net"} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the cut names net $name, which is not in the database"
+      }
+    } else {
+      set net [pin_net [file dirname $name] [file tail $name]]
+    }
+    dict set cut $port $net
+  }
+  source $::patch_dir/patch_cells.tcl
+
+  # flops: the clock, reset and scan enable of a neighbour in the same reset domain, until
+  # the clock and scan enable are taken from the nearest flop once placed
+  set flop_master [$::db findMaster sg13g2_sdfrbpq_1]
+  set flops {}
+  set ports $cut
+  foreach {name neighbour q_port d_port} [concat \
+      [concat {*}[lmap lane {0 1 2 3} {list u_busy_monitor.over\[$lane\] u_busy_monitor.busy over_$lane over_next_$lane}]] \
+      [concat {*}[lmap bit {0 1 2 3 4 5 6 7 8} {list u_config_regs.busy_release\[$bit\] u_config_regs.busy_limit\[$bit\] busy_release_q_$bit busy_release_d_$bit}]]] {
+    set inst [odb::dbInst_create $block $flop_master [escaped $name]]
+    set other [find_inst $neighbour]
+    foreach pin {CLK RESET_B SCE} {
+      [$inst findITerm $pin] connect [[$other findITerm $pin] getNet]
+    }
+    set q_net [odb::dbNet_create $block busy_release_eco_$q_port]
+    set d_net [odb::dbNet_create $block busy_release_eco_$d_port]
+    [$inst findITerm Q] connect $q_net
+    [$inst findITerm D] connect $d_net
+    # each flop shifts its own output until it is stitched into a chain
+    [$inst findITerm SCD] connect $q_net
+    odb::dbStringProperty_create $inst scan_domain core_clk
+    dict set ports $q_port $q_net
+    dict set ports $d_port $d_net
+    lappend flops $inst
+  }
+
+  # next states of busy and the read data move to the patch's outputs
+  foreach {name port} [concat {u_busy_monitor.busy busy_next} \
+      [concat {*}[lmap bit {0 1 2 3 4 5 6 7 8} {list u_ring_bridge.read_data\[$bit\] read_data_next_$bit}]]] {
+    set iterm [[find_inst $name] findITerm D]
+    set net [odb::dbNet_create $block busy_release_eco_$port]
+    $iterm disconnect
+    $iterm connect $net
+    dict set ports $port $net
+  }
+
+  foreach port $patch_ports {
+    if {![dict exists $ports $port]} {
+      error "eco: patch port $port has no net"
+    }
+  }
+  set gates {}
+  set internal {}
+  set index 0
+  foreach cell $patch_cells {
+    lassign $cell master_name pins
+    set master [$::db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "eco: no master $master_name"
+    }
+    set inst [odb::dbInst_create $block $master busy_release_eco_[incr index]]
+    foreach {pin port} $pins {
+      if {[dict exists $ports $port]} {
+        set net [dict get $ports $port]
+      } else {
+        if {![dict exists $internal $port]} {
+          dict set internal $port [odb::dbNet_create $block busy_release_eco_$port]
+        }
+        set net [dict get $internal $port]
+      }
+      [$inst findITerm $pin] connect $net
+    }
+    lappend gates $inst
+  }
+  return [list $flops $gates]
+}
+
+# Initial places: each new cell at the mean of the nets it joins, a net standing at the mean
+# of its start cells' pins (at its driver when it has more than eight) and of the new cells
+# on it, repeated until the places settle. Clock, reset and scan nets do not pull.
+proc initial_places {block cells} {
+  set new {}
+  foreach inst $cells {
+    dict set new [$inst getName] 1
+  }
+  set anchors {}
+  set members {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL} || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD}} {
+        continue
+      }
+      set name [$net getName]
+      dict lappend members $name [$inst getName]
+      if {[dict exists $anchors $name]} {
+        continue
+      }
+      set points {}
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[dict exists $new [[$other getInst] getName]]} {
+          continue
+        }
+        lappend points [location [$other getInst]]
+        if {[$other isOutputSignal]} {
+          set driver [location [$other getInst]]
+        }
+      }
+      if {[llength $points] > 8 && $driver ne ""} {
+        set points [list $driver]
+      }
+      dict set anchors $name $points
+    }
+  }
+  set places {}
+  set all_points [concat {*}[dict values $anchors]]
+  set centre [list [expr {[tcl::mathop::+ {*}[lmap p $all_points {lindex $p 0}]] / [llength $all_points]}] \
+    [expr {[tcl::mathop::+ {*}[lmap p $all_points {lindex $p 1}]] / [llength $all_points]}]]
+  foreach inst $cells {
+    dict set places [$inst getName] $centre
+  }
+  for {set pass 0} {$pass < 40} {incr pass} {
+    set next {}
+    foreach inst $cells {
+      set name [$inst getName]
+      set sums {0.0 0.0}
+      set count 0
+      dict for {net names} $members {
+        if {$name ni $names} {
+          continue
+        }
+        set points [dict get $anchors $net]
+        foreach other $names {
+          if {$other ne $name} {
+            lappend points [dict get $places $other]
+          }
+        }
+        if {![llength $points]} {
+          continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points])}]
+        set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points])}]
+        set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}]]
+        incr count
+      }
+      dict set next $name [expr {$count ? [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]] : [dict get $places $name]}]
+    }
+    set places $next
+  }
+  foreach inst $cells {
+    lassign [dict get $places [$inst getName]] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Scan: each new flop joins a core chain (0 to 7) where the detour is shortest, never between
+# a synchronizer's first and second stage, and the updated chain table is written.
+proc stitch_flops {block flops chain_file out_file} {
+  set chains {}
+  set domains {}
+  foreach line [read_lines $chain_file] {
+    if {[string match #* $line]} {
+      continue
+    }
+    lassign $line chain domain name
+    dict lappend chains $chain $name
+    dict set domains $chain $domain
+  }
+  set places {}
+  foreach flop $flops {
+    set name [string map {\\ {}} [$flop getName]]
+    set best {}
+    dict for {chain names} $chains {
+      if {$chain > 7 || [dict get $domains $chain] ne "core_clk"} {
+        continue
+      }
+      foreach first [lrange $names 0 end-1] second [lrange $names 1 end] {
+        if {[regexp {\.stage1(\[\d+\])?$} $first]} {
+          continue
+        }
+        foreach member [list $first $second] {
+          if {![dict exists $places $member]} {
+            dict set places $member [location [find_inst $member]]
+          }
+        }
+        set here [location $flop]
+        set cost [expr {[distance [dict get $places $first] $here] + [distance $here [dict get $places $second]]
+                        - [distance [dict get $places $first] [dict get $places $second]]}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $chain $first $second]
+        }
+      }
+    }
+    lassign $best cost chain first second
+    set follower [[find_inst $second] findITerm SCD]
+    set link [$follower getNet]
+    if {$link ne [[[find_inst $first] findITerm Q] getNet]} {
+      error "eco: $second does not shift from $first as the chain table says"
+    }
+    [$flop findITerm SCD] disconnect
+    [$flop findITerm SCD] connect $link
+    $follower disconnect
+    $follower connect [[$flop findITerm Q] getNet]
+    set names [dict get $chains $chain]
+    set position [lsearch -exact $names $second]
+    dict set chains $chain [linsert $names $position $name]
+    puts [format "eco: %s joins chain %d between %s and %s, %.1f um longer" $name $chain $first $second \
+      [expr {$cost / double($::dbu)}]]
+  }
+  set channel [open $out_file w]
+  puts $channel "# chain domain instance, in shift order from scan_in to scan_out, names as in the netlist"
+  foreach chain [lsort -integer [dict keys $chains]] {
+    foreach name [dict get $chains $chain] {
+      puts $channel "$chain [dict get $domains $chain] $name"
+    }
+  }
+  close $channel
+}
+
+# The clock and scan enable of each new flop come from the nearest start flop of the core
+# tree, so that it joins a leaf beside it.
+proc nearest_leaves {block flops} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst scan_domain]
+    if {$property ne "NULL" && [$property getValue] eq "core_clk" && [$inst findITerm CLK] ne "NULL"
+        && [lsearch -exact $flops $inst] < 0} {
+      lappend sinks [list [location $inst] $inst]
+    }
+  }
+  foreach flop $flops {
+    set here [location $flop]
+    set best {}
+    foreach sink $sinks {
+      set gap [distance $here [lindex $sink 0]]
+      if {$best eq "" || $gap < [lindex $best 0]} {
+        set best [list $gap [lindex $sink 1]]
+      }
+    }
+    set other [lindex $best 1]
+    foreach pin {CLK SCE} {
+      [$flop findITerm $pin] disconnect
+      [$flop findITerm $pin] connect [[$other findITerm $pin] getNet]
+    }
+    puts [format "eco: %s clocked from %s beside %s" [$flop getName] \
+      [[[$other findITerm CLK] getNet] getName] [$other getName]]
+  }
+}
+
+proc round_line {round started summary opens removals hold skew added removed rerouted} {
+  set columns "%-8s %8s %8s %8s %8s %10s %10s %8s %6s %6s %6s %8s %9s %8s"
+  set slow [lsearch -inline $summary "$round slow:*"]
+  set fast [lsearch -inline $summary "$round fast:*"]
+  regexp {setup wns (\S+) .*hold wns (\S+) } $slow -> setup_slow hold_slow
+  regexp {setup wns (\S+) .*hold wns (\S+) } $fast -> setup_fast hold_fast
+  if {$round eq "round"} {
+    return [format $columns round setup_slow setup_fast hold_slow hold_fast shift_hold_slow shift_hold_fast \
+      removal opens skew added removed rerouted seconds]
+  }
+  return [format $columns $round $setup_slow $setup_fast $hold_slow $hold_fast [lindex [dict get $hold slow] 0] \
+    [lindex [dict get $hold fast] 0] [llength $removals] [llength $opens] $skew $added $removed \
+    [expr {$rerouted eq "" ? "-" : $rerouted}] [expr {$started eq "" ? "-" : [clock seconds] - $started}]]
+}
+
+# start: release 1.0's extraction of this database
+foreach corner {slow fast} {
+  read_spef -corner $corner ${start_spef}_$corner.spef
+}
+set summary [violations start]
+set opens [open_nets ${start_spef}_slow.spef $build_dir/7_eco_start.opens]
+lappend summary "start: [llength $opens] open nets"
+set removals [shift_removals $in_db $start_spef $build_dir/7_eco_start.shift_removal]
+lappend summary "start: [llength $removals] shift removal pins under 0.05 ns"
+set hold [shift_hold $in_db $start_spef $build_dir/7_eco_start.shift_hold]
+lappend summary "start: shift hold slow [dict get $hold slow], fast [dict get $hold fast]"
+set skew [core_skew $in_db $report_dir/7_eco_start]
+lappend summary "start: core clock skew $skew ns at slow"
+set rounds [list [round_line round {} {} {} {} {} {} {} {} {}]]
+lappend rounds [round_line start {} $summary $opens $removals $hold $skew 0 0 {}]
+puts [join [lrange $summary end-3 end] \n]
+set start_masters [instance_masters $block]
+
+# Rounds of patch or repair and routing. Round 1 builds the patch and routes its nets and
+# every net that the last extraction found open; a later round repairs timing when the last
+# parasitics show a miss or a shift removal pin, and routes the nets that its edits touched
+# and the open ones. Each round ends with an extraction of the written database.
+set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set max_rounds [env_or ECO_ROUNDS 3]
+set drc_report $report_dir/7_eco_drc.rpt
+set round 0
+set needed 1
+set last $summary
+while {$needed} {
+  incr round
+  if {$round > $max_rounds} {
+    write_db $build_dir/7_eco_failed.odb
+    error "eco: $max_rounds rounds left [llength $opens] open nets, [llength $removals] shift removal pins or a timing miss"
+  }
+  set round_start [clock seconds]
+  set masters_before [instance_masters $block]
+  global_route -start_incremental -congestion_report_file $congestion_report
+  stray_files "round $round: global_route -start_incremental"
+
+  if {$round == 1} {
+    set pins_before [net_pins $block]
+    lassign [build_patch $block] flops gates
+    initial_places $block [concat $flops $gates]
+    # the fill goes back in the finish stage, on the same sites wherever no cell was added
+    remove_fillers
+    lassign [legalize_changed $block $masters_before] changed crowded
+    nearest_leaves $block $flops
+    stitch_flops $block $flops $start_chains $report_dir/scan_chains.txt
+    set touched [touched_nets $block $pins_before $changed]
+    puts "eco round 1: [llength $flops] flops and [llength $gates] gates added, $crowded cells beside them free to move"
+  } else {
+    set touched {}
+    if {[timing_needed $last] || [llength $removals]} {
+      set touched [repair_round $block $round $removals]
+    }
+  }
+  foreach name $opens {
+    if {[lsearch -exact $touched $name] < 0} {
+      lappend touched $name
+    }
+  }
+  foreach name $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco round $round: [llength $touched] nets routed again, [llength $opens] of them open before"
+  global_route -end_incremental -congestion_report_file $congestion_report
+  stray_files "round $round: global_route -end_incremental"
+  check_placement -verbose
+  global_connect
+
+  # A full route would touch every net of the start, so a failed incremental route stops here.
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+    write_db $build_dir/7_eco_failed.odb
+    error "eco: incremental detailed route stopped: $message"
+  }
+  stray_files "round $round: detailed_route"
+  foreach antenna_round {1 2 3} {
+    if {![check_antennas -report_file $report_dir/7_eco_antennas.txt]} {
+      break
+    }
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    stray_files "round $round: repair_antennas"
+    join_lane_groups $block
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    stray_files "round $round: detailed_route after antenna repair"
+  }
+
+  set markers [marker_count $drc_report]
+  set antennas [check_antennas -report_file $report_dir/7_eco_antennas.txt]
+  if {$markers || $antennas} {
+    write_db $build_dir/7_eco_failed.odb
+    error "eco: $markers router violations and $antennas antenna violations remain"
+  }
+
+  set added 0
+  set removed 0
+  set masters_after [instance_masters $block]
+  foreach name [dict keys $masters_after] {
+    if {![dict exists $masters_before $name]} {
+      incr added
+    }
+  }
+  dict for {name master} $masters_before {
+    if {![dict exists $masters_after $name] && $master ni $fill} {
+      incr removed
+    }
+  }
+
+  write_db $out_db
+  extract_written $out_db $build_dir/7_eco
+  set last [violations "round $round"]
+  lappend summary {*}$last
+  set opens [open_nets $build_dir/7_eco_slow.spef $build_dir/7_eco_slow.opens]
+  lappend summary "round $round: [llength $opens] open nets"
+  set removals [shift_removals $out_db $build_dir/7_eco $build_dir/7_eco.shift_removal]
+  lappend summary "round $round: [llength $removals] shift removal pins under 0.05 ns"
+  set hold [shift_hold $out_db $build_dir/7_eco $build_dir/7_eco.shift_hold]
+  lappend summary "round $round: shift hold slow [dict get $hold slow], fast [dict get $hold fast]"
+  set skew [core_skew $out_db $report_dir/7_eco_round_$round]
+  lappend summary "round $round: core clock skew $skew ns at slow"
+  lappend rounds [round_line "round $round" $round_start $summary $opens $removals $hold $skew $added $removed \
+    [llength $touched]]
+  puts [join [lrange $summary end-3 end] \n]
+  puts [lindex $rounds end]
+
+  set needed [expr {[timing_needed $last] || [llength $opens] || [llength [negative $removals]]}]
+  if {$needed && [llength $opens] == 0 && [llength [negative $removals]] == 0 && $round >= 2} {
+    lappend summary "eco: slack or limit miss left after round $round"
+    puts [lindex $summary end]
+    set needed 0
+  }
+}
+puts "eco: [expr {[clock seconds] - $start}] s"
+
+# cells against the start, fill aside
+set masters_end [instance_masters $block]
+set added {}
+set removed {}
+set resized {}
+foreach name [lsort [dict keys $masters_end]] {
+  if {![dict exists $start_masters $name]} {
+    lappend added $name
+  } elseif {[dict get $start_masters $name] ne [dict get $masters_end $name]} {
+    lappend resized $name
+  }
+}
+foreach name [lsort [dict keys $start_masters]] {
+  if {![dict exists $masters_end $name] && [dict get $start_masters $name] ni $fill} {
+    lappend removed $name
+  }
+}
+
+# reports
+set report [open $report_dir/7_eco_timing.txt w]
+puts $report [join $summary \n]
+close $report
+set report [open $report_dir/7_eco_rounds.txt w]
+puts $report [join $rounds \n]
+puts $report ""
+puts $report "cells added [llength $added], removed [llength $removed] (fill aside), resized [llength $resized]"
+foreach line $stray {
+  puts $report "stray file: $line"
+}
+close $report
+set report [open $report_dir/7_eco_cells.txt w]
+foreach name $added {
+  puts $report "added [dict get $masters_end $name] $name"
+}
+foreach name $removed {
+  puts $report "removed [dict get $start_masters $name] $name"
+}
+foreach name $resized {
+  puts $report "resized [dict get $start_masters $name] [dict get $masters_end $name] $name"
+}
+close $report
+puts [join $rounds \n]
+tee -quiet -file $report_dir/7_eco_timing.txt -append {report_checks -path_delay max -scenes slow \
+  -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
+tee -quiet -file $report_dir/7_eco_timing.txt -append {report_checks -path_delay min -scenes fast \
+  -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
+tee -file $report_dir/7_eco_timing.txt -append {report_check_types -max_slew -max_capacitance \
+  -max_fanout -violators}
