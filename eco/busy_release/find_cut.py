@@ -324,11 +324,14 @@ def main():
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--netlist", type=Path, help="read this netlist of the database instead of writing one")
     arguments = parser.parse_args()
     try:
         arguments.out.parent.mkdir(parents=True, exist_ok=True)
-        netlist_path = arguments.out.with_name(arguments.database.stem + "_start.v")
-        write_netlist(arguments.database.resolve(), netlist_path)
+        netlist_path = arguments.netlist
+        if netlist_path is None:
+            netlist_path = arguments.out.with_name(arguments.database.stem + "_start.v")
+            write_netlist(arguments.database.resolve(), netlist_path)
         netlist = Netlist(netlist_path, read_liberty(arguments.liberty))
         lines, report = find(netlist, arguments.seed)
     except CutError as error:
