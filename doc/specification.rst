@@ -280,6 +280,15 @@ Truncation stops the occupancy at the limit, so an occupancy limit above it woul
 quarters of 512) and above ``SLOT_BUSY_LIMIT`` completed slots (default ``CROSSING_SLOTS`` - 2).
 The slot default stays above the 22 slots that a legal 20-crossing skew fills.
 
+Release 1.1 adds ``BUSY_RELEASE`` (8'h0C, default 511), so that ``busy`` does not toggle while an
+occupancy sits at ``BUSY_LIMIT``. Each lane's ``over`` flag is set above ``BUSY_LIMIT``, cleared at
+or below ``BUSY_RELEASE`` and kept in between, and a disabled lane's flag is cleared. ``busy`` reads
+the flag's next value, not the flop. With the release at or above the limit the next value is then
+exactly the release 1.0 compare, and ``busy`` is unchanged cycle for cycle. The reset value is 511
+for this reason: with any lower value, software that raises ``BUSY_LIMIT`` above it and never writes
+``BUSY_RELEASE`` would see ``busy`` held longer than in release 1.0. A lane reset releases the
+elements of the fragment in progress, and the flag follows the occupancy that remains.
+
 Slot table
 ~~~~~~~~~~
 
