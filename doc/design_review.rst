@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing
 its budgets. Each fault that could be shown with a failing case was fixed in the plan, and no
 requirement was eased. Rows 1 to 14 are the findings of the first review. Rows 15 to 20 are the
-findings of a second review of the revised event-building, alignment and decoding rules. The
-rules named in the fixes are those of the Interface document, section Event building.
+findings of a second review of the revised event-building, alignment and decoding rules. Rows 21
+to 25 are the findings of a review of the release 1.1 plan, the busy release threshold made as an
+ECO on the release 1.0 database. The rules named in the fixes are those of the Interface
+document, section Event building.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +173,48 @@ rules named in the fixes are those of the Interface document, section Event buil
        bits [23:4] zero. After a restart under rule 2 it takes the lowest number above the
        previous one with the fragment's low bits (rule 5).
      - ``resets`` run, ``firstpause`` run
+   * - 21
+     - Software raises ``BUSY_LIMIT`` to 400 and leaves ``BUSY_RELEASE`` at a planned reset value
+       of 384. The occupancy reaches 401 and ``busy`` rises. At 392 release 1.0 drops ``busy``, but
+       the flag holds until 384, so software written for release 1.0 sees a different ``busy``.
+     - Serious
+     - ``BUSY_RELEASE`` resets to 511, at or above every ``BUSY_LIMIT``, and ``busy`` reads the
+       flag's next value. With the release at reset ``busy`` is release 1.0's cycle for cycle.
+     - ``legacy`` run (release 1.0's RTL beside the design, limits 400 and 200, compared every
+       core cycle)
+   * - 22
+     - The plan reroutes only the nets that the patch touches. Release 1.0's ECO runs left 24
+       untouched ``core_clk`` nets open after their first detailed route, and rerouting them cost
+       hold (-0.044 ns fast in run E2) and a second round. Core clock skew has 8 ps left for the
+       new sinks.
+     - Serious
+     - The ECO runs in rounds as the release 1.0 ECO stage does, with every start cell locked.
+       Each round's database is extracted and read for open nets, which the next round routes,
+       and hold, shift hold and core clock skew are measured after every round.
+     - ECO run record, sign-off checks frozen, routing and clocks
+   * - 23
+     - The 13 new flops synthesize to plain flops. The release 1.0 flow swaps and stitches scan
+       flops only at floorplan and placement, and the floorplan check and shift simulation read
+       only the old chains, so the new flops would be left untested.
+     - Serious
+     - The ECO places scan flops and stitches each into the nearest link of a core chain. The
+       chain table of the ECO build lists them, and the floorplan check and shift simulation
+       read that table.
+     - Shift simulation and floorplan check on the ECO database
+   * - 24
+     - Occupancy is combinational from each lane's pointers. Copying the whole fan-in cone of the
+       new flops pulls four add-and-subtract chains to the ``busy`` flop at the north pins and
+       loads the pointer flops that start release 1.0's worst paths (0.078 ns of setup left).
+     - Serious
+     - The patch is cut at the occupancy nets that release 1.0's comparators already read, found
+       in the database by random simulation. Per lane it adds a comparator, the flag's next-state
+       logic and its flop, and the register adds its decode and a read-mux input.
+     - Sign-off checks equiv and slack on the ECO database
+   * - 25
+     - A lane over the limit with an open fragment of 140 elements is reset. The fragment's
+       elements are released, the occupancy falls below the release value and ``busy`` falls,
+       which the plan did not state.
+     - Minor
+     - The plan and the Interface document state that a lane reset releases the elements of the
+       fragment in progress and the flag follows the occupancy that remains.
+     - ``flagevents`` run (lane reset mid-fragment leaving 200 and 201 elements)
