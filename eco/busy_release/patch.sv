@@ -31,12 +31,21 @@ module busy_release_patch (
     end
   end
 
+  // The next states of 1.0 join through one kit cell each, which ABC leaves alone, because
+  // these inputs arrive late: mapped by ABC, the read data took an inverter and an o21ai
+  // behind 1.0's read mux and missed the 4.0 ns request bound by 0.049 ns (run B).
+  logic any_held;
+  assign any_held = held != 4'd0;
+
   // 1.0's busy term already holds every lane's occupancy above the limit
-  assign busy_next = busy_start || held != 4'd0;
+  sg13g2_or2_1 u_busy_next (.A(busy_start), .B(any_held), .X(busy_next));
 
   // register and read data
   assign selected = access_valid && request_addr == ADDRESS_BUSY_RELEASE;
   assign busy_release_next = selected && request_write ? request_data : busy_release;
-  assign read_data_next = read_data_start | (selected ? busy_release : 9'd0);
+  for (genvar i = 0; i < 9; i++) begin : g_read
+    sg13g2_a21o_1 u_read_data_next (.A1(selected), .A2(busy_release[i]), .B1(read_data_start[i]),
+                                    .X(read_data_next[i]));
+  end
 
 endmodule
