@@ -13,6 +13,12 @@ set start_chains [env_or START_CHAINS build/ilama_evb/reports/scan_chains.txt]
 set patch_dir [env_or PATCH_DIR $build_dir/patch]
 read_db $in_db
 source $rc_script
+
+# Release 1.0's extraction of the start is read ahead of the constraints, because these take
+# the port budgets from the clock arrivals.
+foreach corner {slow fast} {
+  read_spef -corner $corner ${start_spef}_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
@@ -226,36 +232,48 @@ proc instance_masters {block} {
   return $masters
 }
 
-# Legalization of the cells that are new or changed since $masters: every other placed cell
-# is LOCKED through it, and PLACED again after it. Cells that a widened fixed cell now
-# overlaps stay free, as in release 1.0's ECO stage.
+# Legalization of the cells that are new since $masters, with every start cell LOCKED through
+# it and PLACED again after it. A start cell that repair resized keeps its place and
+# orientation, and goes back to its old size where the new one overlaps a neighbour or leaves
+# the core: in run B the legalizer moved 22 resized start cells by up to 19 um.
 proc legalize_changed {block masters} {
+  set core [$block getCoreArea]
   set changed {}
+  set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {![dict exists $masters $name]} {
       lappend changed $inst
+      continue
     }
-  }
-  set crowded {}
-  foreach inst $changed {
-    if {![$inst isFixed]} {
+    set old_master [dict get $masters $name]
+    if {$old_master eq [[$inst getMaster] getName]} {
       continue
     }
     set box [$inst getBBox]
+    set clear [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax]}]
     foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
-          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
-        dict set crowded [$other getName] 1
+      if {!$clear} {
+        break
       }
+      set other_box [$other getBBox]
+      if {$other ne $inst && [dict exists $masters [$other getName]]
+          && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      lappend changed $inst
+    } else {
+      puts "eco: $name kept at $old_master, because [[$inst getMaster] getName] has no room in its place"
+      $inst swapMaster [$::db findMaster $old_master]
+      incr reverted
     }
   }
   set locked {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && ![dict exists $crowded $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -265,10 +283,7 @@ proc legalize_changed {block masters} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  foreach name [dict keys $crowded] {
-    lappend changed [$block findInst $name]
-  }
-  return [list $changed [dict size $crowded]]
+  return [list $changed $reverted]
 }
 
 proc touched_nets {block pins_before changed} {
@@ -298,15 +313,15 @@ proc repair_round {block round removals} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 0 [get_ports scan_en]
   delay_removal_pins $block $round $removals
 
-  lassign [legalize_changed $block $masters] changed crowded
-  puts "eco round $round: [expr {[llength $changed] - $crowded}] cells added or resized, $crowded beside them free to move"
+  lassign [legalize_changed $block $masters] changed reverted
+  puts "eco round $round: [llength $changed] cells added or resized, $reverted resized back for lack of room"
   return [touched_nets $block $pins_before $changed]
 }
 
@@ -553,9 +568,36 @@ proc stitch_flops {block flops chain_file out_file} {
   close $channel
 }
 
-# The clock and scan enable of each new flop come from the nearest start flop of the core
-# tree, so that it joins a leaf beside it.
-proc nearest_leaves {block flops} {
+# The latest arrival at slow of each core clock net's sinks, from the start's timing.
+proc leaf_arrivals {} {
+  set latest {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    dict for {key time} [::clock_arrival::edges $vertex $edge max] {
+      lassign $key clock corner
+      if {$clock ne "core_clk" || $corner ne "slow"} {
+        continue
+      }
+      set net [get_full_name [get_nets -of_objects $pin]]
+      if {![dict exists $latest $net] || $time > [dict get $latest $net]} {
+        dict set latest $net $time
+      }
+    }
+  }
+  return $latest
+}
+
+# The clock and scan enable of each new flop come from a start flop of the core tree within
+# 40 um, the one on the leaf whose sinks arrive earliest, so that the added load delays no
+# sink that sets the skew, and only from a leaf with fewer loads than the fanout limit of 8.
+# Run A took the nearest flop's leaf and spent 5 ps of the skew (0.592 to 0.597 ns); run B
+# took the earliest leaf and put 12 loads on one leaf buffer.
+proc nearest_leaves {block flops latest} {
+  set fanout_limit 8
   set sinks {}
   foreach inst [$block getInsts] {
     set property [odb::dbStringProperty_find $inst scan_domain]
@@ -564,16 +606,29 @@ proc nearest_leaves {block flops} {
       lappend sinks [list [location $inst] $inst]
     }
   }
+  set reach [expr {40 * $::dbu}]
   foreach flop $flops {
     set here [location $flop]
+    set nearest {}
     set best {}
     foreach sink $sinks {
+      set net [[[lindex $sink 1] findITerm CLK] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] > $fanout_limit} {
+        continue
+      }
       set gap [distance $here [lindex $sink 0]]
-      if {$best eq "" || $gap < [lindex $best 0]} {
-        set best [list $gap [lindex $sink 1]]
+      if {$nearest eq "" || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap [lindex $sink 1]]
+      }
+      if {$gap > $reach || ![dict exists $latest [$net getName]]} {
+        continue
+      }
+      set arrival [dict get $latest [$net getName]]
+      if {$best eq "" || $arrival < [lindex $best 0]} {
+        set best [list $arrival [lindex $sink 1]]
       }
     }
-    set other [lindex $best 1]
+    set other [lindex [expr {$best eq "" ? $nearest : $best}] 1]
     foreach pin {CLK SCE} {
       [$flop findITerm $pin] disconnect
       [$flop findITerm $pin] connect [[$other findITerm $pin] getNet]
@@ -598,10 +653,7 @@ proc round_line {round started summary opens removals hold skew added removed re
     [expr {$rerouted eq "" ? "-" : $rerouted}] [expr {$started eq "" ? "-" : [clock seconds] - $started}]]
 }
 
-# start: release 1.0's extraction of this database
-foreach corner {slow fast} {
-  read_spef -corner $corner ${start_spef}_$corner.spef
-}
+# start
 set summary [violations start]
 set opens [open_nets ${start_spef}_slow.spef $build_dir/7_eco_start.opens]
 lappend summary "start: [llength $opens] open nets"
@@ -615,6 +667,7 @@ set rounds [list [round_line round {} {} {} {} {} {} {} {} {}]]
 lappend rounds [round_line start {} $summary $opens $removals $hold $skew 0 0 {}]
 puts [join [lrange $summary end-3 end] \n]
 set start_masters [instance_masters $block]
+set leaf_latest [leaf_arrivals]
 
 # Rounds of patch or repair and routing. Round 1 builds the patch and routes its nets and
 # every net that the last extraction found open; a later round repairs timing when the last
@@ -624,6 +677,7 @@ set fill {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set max_rounds [env_or ECO_ROUNDS 3]
 set drc_report $report_dir/7_eco_drc.rpt
 set round 0
+set repaired_on_opens 0
 set needed 1
 set last $summary
 while {$needed} {
@@ -633,6 +687,7 @@ while {$needed} {
     error "eco: $max_rounds rounds left [llength $opens] open nets, [llength $removals] shift removal pins or a timing miss"
   }
   set round_start [clock seconds]
+  set repaired_on_opens 0
   set masters_before [instance_masters $block]
   global_route -start_incremental -congestion_report_file $congestion_report
   stray_files "round $round: global_route -start_incremental"
@@ -643,15 +698,16 @@ while {$needed} {
     initial_places $block [concat $flops $gates]
     # the fill goes back in the finish stage, on the same sites wherever no cell was added
     remove_fillers
-    lassign [legalize_changed $block $masters_before] changed crowded
-    nearest_leaves $block $flops
+    lassign [legalize_changed $block $masters_before] changed reverted
+    nearest_leaves $block $flops $leaf_latest
     stitch_flops $block $flops $start_chains $report_dir/scan_chains.txt
     set touched [touched_nets $block $pins_before $changed]
-    puts "eco round 1: [llength $flops] flops and [llength $gates] gates added, $crowded cells beside them free to move"
+    puts "eco round 1: [llength $flops] flops and [llength $gates] gates added"
   } else {
     set touched {}
     if {[timing_needed $last] || [llength $removals]} {
       set touched [repair_round $block $round $removals]
+      set repaired_on_opens [llength $opens]
     }
   }
   foreach name $opens {
@@ -712,6 +768,8 @@ while {$needed} {
   }
 
   write_db $out_db
+  # kept apart, because make deletes the stage's output when a later step fails
+  file copy -force $out_db $build_dir/7_eco_last_round.odb
   extract_written $out_db $build_dir/7_eco
   set last [violations "round $round"]
   lappend summary {*}$last
@@ -729,7 +787,10 @@ while {$needed} {
   puts [lindex $rounds end]
 
   set needed [expr {[timing_needed $last] || [llength $opens] || [llength [negative $removals]]}]
-  if {$needed && [llength $opens] == 0 && [llength [negative $removals]] == 0 && $round >= 2} {
+  # A repair made on parasitics with open nets gets another round, because in run A the
+  # incremental route of round 1 left 19 clock nets open and round 2 repaired on them.
+  if {$needed && [llength $opens] == 0 && [llength [negative $removals]] == 0 && $round >= 2
+      && !$repaired_on_opens} {
     lappend summary "eco: slack or limit miss left after round $round"
     puts [lindex $summary end]
     set needed 0
@@ -779,9 +840,17 @@ foreach name $resized {
 }
 close $report
 puts [join $rounds \n]
-tee -quiet -file $report_dir/7_eco_timing.txt -append {report_checks -path_delay max -scenes slow \
-  -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
-tee -quiet -file $report_dir/7_eco_timing.txt -append {report_checks -path_delay min -scenes fast \
-  -group_path_count 5 -fields {slew capacitance fanout} -digits 3}
-tee -file $report_dir/7_eco_timing.txt -append {report_check_types -max_slew -max_capacitance \
-  -max_fanout -violators}
+# Run A stopped here with "ambiguous command name r" inside tee after writing its database,
+# and make then deleted the database, so the path reports only note a failure.
+if {[catch {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 3 >> $report_dir/7_eco_timing.txt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} \
+    -digits 3 >> $report_dir/7_eco_timing.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/7_eco_timing.txt
+} message]} {
+  set report [open $report_dir/7_eco_timing.txt a]
+  puts $report "eco: the path reports failed: $message"
+  close $report
+  puts "eco: the path reports failed: $message"
+}
