@@ -1,0 +1,72 @@
+include = ["signoff/ilama_evb.limits.toml", "signoff/power_sources.toml"]
+design = "eco/busy_release/design.json"
+patience = 3
+
+# a run on another build: signoff run ... -D build=FOLDER
+[vars]
+build = "build/ilama_evb_busy_release"
+
+[files]
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/ilama_evb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/ilama_evb_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis; scan_out is tied low in the RTL"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_elastic_buffer.write_gray", "g_lane[*].u_elastic_buffer.read_gray", "u_ring_bridge.acknowledge_toggle", "u_ring_node.request_toggle"]
+reason = "Gray pointers of the elastic buffers and the toggles of the ring handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_config_regs.lane_reset"]
+reason = "the reset pin and the ring-commanded lane resets, released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_elastic_buffer.storage", "u_ring_bridge.read_data", "u_ring_node.request_addr", "u_ring_node.request_data", "u_ring_node.request_write"]
+reason = "elastic buffer words and ring request and read data, held stable until the synchronized pointer or toggle shows them"
+
+# Release 1.1 is an ECO on release 1.0's signed-off database, and no start cell moves. The
+# patch removes no cell, and the fill that the ECO takes out comes back on the same sites
+# wherever no cell was added.
+[frozen]
+start = "build/ilama_evb/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_busy_monitor.over*", "u_config_regs.busy_release*"]
+reason = "the four over flags and the nine BUSY_RELEASE flops of release 1.1 are new sinks of the core clock tree"
+
+# the block's share of the 3% static drop; the chip's grid above the feed points takes the rest
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.0
+
+# ECO size, from trial run C (make eco-finish on build/ilama_evb/final.odb, three rounds):
+# 376 cells added, 0 moved and 1,213 nets rerouted by sign-off's count
+[[goal]]
+figure = "cells_added"
+max = 376
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1213
