@@ -29,7 +29,7 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP_INPUTS) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/lane_groups.tcl
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
-        ci ci-function ci-layout \
+        ci ci-function ci-function-eco ci-layout \
         cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
@@ -108,12 +108,19 @@ model:
 
 ci-flow: synth floorplan pdn place check-floorplan
 
-# continuous integration: function checks beside the flow through placement
+# continuous integration: function checks of both releases beside the flow through placement
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-function-eco ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function
+
+# release 1.1 from its patched copy, and its constraints on its synthesized netlist
+ci-function-eco: eco-source eco-synth
+	signoff run signoff/ilama_evb_busy_release.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_ci_eco
+	signoff run signoff/ilama_evb_busy_release.toml --early build/ilama_evb_busy_release/synth.v \
+	  --out build/signoff_ci_eco_early
 
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out build/signoff_ci_early
@@ -190,9 +197,11 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The hand-off views are built first, so that sign-off compares them with the committed ones.
+# Release 1.0 is signed off first, then release 1.1 from its ECO on 1.0's database.
 signoff: finish
 	$(MAKE) --no-print-directory handoff-build
 	$(MAKE) --no-print-directory -k -j 6 $(OWN_CHECKS) signoff-run
+	$(MAKE) --no-print-directory signoff-busy-release
 
 # the sign-off command itself, with the own checks beside it
 signoff-run: $(BUILD_DIR)/final.odb

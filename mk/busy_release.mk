@@ -116,3 +116,37 @@ eco-check-clocks: $(ECO_BUILD)/final.odb
 # sign-off of the trial, without the groups that need the full bench
 eco-signoff-trial: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
 	signoff run $(ECO_CONFIG) --only frozen,equiv,routing,slack,clocks --out build/signoff_eco_trial -j 8
+
+eco-check-gray: $(ECO_BUILD)/final.odb
+	$(call eco_timed,check_gray,$(ECO_ENV) IN_DB=$< $(OPENROAD) scripts/check_gray.tcl)
+
+eco-check-reset: $(ECO_BUILD)/synth.v scripts/reset_sim/run.py scripts/reset_sim/reset_tb.sv
+	$(call eco_timed,check_reset,python3 scripts/reset_sim/run.py $< --work $(ECO_BUILD)/reset_sim)
+
+# hand-off views of release 1.1, from the ECO database, beside release 1.0's
+ECO_HANDOFF = $(MAKE) --no-print-directory -f mk/handoff.mk BUILD_DIR=$(ECO_BUILD) \
+  HANDOFF_SIGNOFF=build/signoff/$(ECO_NAME) HANDOFF_COMMITTED=$(ECO_DIR)/views
+
+.PHONY: eco-check-gray eco-check-reset eco-handoff eco-handoff-build eco-handoff-views signoff-busy-release \
+  eco-signoff-run
+
+eco-handoff-build: eco-finish
+	$(ECO_HANDOFF) handoff-build
+
+eco-handoff: eco-finish
+	$(ECO_HANDOFF) handoff
+
+eco-handoff-views: eco-finish
+	$(ECO_HANDOFF) handoff-views
+
+handoff: eco-handoff
+
+# sign-off of release 1.1: the ECO database, its views, the own checks and the command
+ECO_OWN_CHECKS := eco-check-floorplan eco-check-clocks eco-check-gray eco-check-reset eco-check-shift
+
+signoff-busy-release: eco-finish eco-source
+	$(MAKE) --no-print-directory eco-handoff-build
+	$(MAKE) --no-print-directory -k -j 6 $(ECO_OWN_CHECKS) eco-signoff-run
+
+eco-signoff-run: $(ECO_BUILD)/final.odb
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS)

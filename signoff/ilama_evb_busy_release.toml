@@ -70,3 +70,32 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1213
+
+# The extra rules take over an hour at this die size and are left out, as at a release of a
+# block of over 10,000 cells. signoff/ilama_evb_extra_rules.toml runs them on this GDS.
+[decks]
+extra_rules = false
+
+# release 1.0 runs that the design file's bench leaves out: they count for coverage and
+# mutants, not at a release
+[[extra_bench]]
+top = "ilama_evb_tb"
+files = ["build/ilama_evb_busy_release/src/tb/ilama_evb_tb.sv", "build/ilama_evb_busy_release/src/tb/release10_ilama_evb.sv"]
+plusargs = ["+test=backpressure +seed=3", "+test=htlimit +seed=4", "+test=ring +seed=9", "+test=skew +seed=10"]
+
+# hand-off views of release 1.1, apart from release 1.0's in views/
+[[rebuilt]]
+committed = "eco/busy_release/views/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "eco/busy_release/views/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "eco/busy_release/views/*.sdc"
+built = "$build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "eco/busy_release/views/*_pins.rst"
+built = "$build/handoff/*_pins.rst"
