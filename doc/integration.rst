@@ -11,6 +11,34 @@ ended SIGNOFF PASS in both modes at every corner (run record Closure pass, secti
 and sign-off (F3)). Figures in these notes that come from a run name it; unless stated
 otherwise they are from F3.
 
+Release 1.1
+-----------
+
+Release 1.1 changes no port, pin, outline, clock or budget. It adds one register and changes when
+``busy`` falls:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Register 8'h0C
+     - Not listed, reads as 0, writes ignored
+     - ``BUSY_RELEASE``, RW, [8:0], reset 9'd511
+   * - ``busy``
+     - High in the cycle after an enabled lane's occupancy is above ``BUSY_LIMIT``
+     - Stays high from there until the occupancy is at or below ``BUSY_RELEASE``; equal to
+       release 1.0 while ``BUSY_RELEASE`` is at or above ``BUSY_LIMIT``, as after reset
+   * - Scan chains 3 and 4
+     - 1,034 and 1,035 flops
+     - 1,036 and 1,046 flops (the 13 new flops)
+
+Software that never writes 8'h0C sees release 1.0's ``busy`` cycle for cycle. Release 1.1's
+views are in ``eco/busy_release/views/`` and come from the ECO database of run D, which is not
+signed off (setup misses by 0.534 ns at the slow corner, run record Release 1.1 ECO). The notes
+below give release 1.0's figures.
+
 Outline and pins
 ----------------
 

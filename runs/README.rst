@@ -321,6 +321,39 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 55,329
      - 1.191
+   * - F6
+     - ``aa20935``, ``bb5ea5e`` (7)
+     - GDS and ``make signoff`` in a new clone, SIGNOFF PASS
+     - +0.078
+     - 0.000
+     - +0.008 (fast, shift output)
+     - 0.592
+     - 0
+     - 0
+     - 55,329
+     - 1.191
+   * - B
+     - ``663ff36`` (8)
+     - release 1.1 ECO, three rounds, sign-off
+     - -0.049
+     - -0.080
+     - +0.050 (fast)
+     - 0.593
+     -
+     - 0
+     -
+     -
+   * - C, D
+     - ``534bb6a``
+     - release 1.1 ECO, three rounds, sign-off (D)
+     - -0.534
+     - -2.834
+     - +0.050 (fast)
+     - 0.597
+     -
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -337,6 +370,14 @@ their first commit in ``45d9831``.
 clone was pulled to ``32425ae`` for the ECO and finish stages and to ``a6302d8`` (the views of
 E5's database) for ``make signoff``. The pulls changed no input of the stages already run, whose
 stamps stayed.
+
+(7) ``make finish`` at ``aa20935``, then ``make signoff`` after a pull to ``bb5ea5e``, which
+changed no input of the flow stages.
+
+(8) With the working-tree version of ``eco/busy_release/eco.tcl`` that let legalization move
+resized start cells. B to D start from F5's database and are recorded in ``busy_release_eco.rst``;
+their hold and skew come from the stage's own extraction and clock check, B's and D's setup
+from ``signoff``.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 
@@ -357,3 +398,4 @@ Records
    routed_pass
    closure
    release
+   busy_release_eco
