@@ -159,13 +159,28 @@ configuration left ``extra_rules`` at its default::
    PASS  drc          3 of 3 items passed, 3228 s
    PASS  equiv        6 of 6 items passed, 3221 s
 
-Run D's, with the committed configuration less its views::
+Run D's, with a copy of the committed configuration that lacked its views and still listed the
+patch gates under ``frozen.except``::
 
-   PASS  frozen (placement, clock tree, pins, pin order, outline, ports)
-   PASS  electrical   19 of 19 items passed
-   FAIL  slack        41 of 42 items passed
+   FAIL  frozen       6 of 7 items passed, 309 s
+           fail listed: 1 frozen.except names that match no change: busy_release_eco_*
+   PASS  electrical   19 of 19 items passed, 422 s
+   FAIL  slack        41 of 42 items passed, 426 s
            fail setup/func/slow_1p08V_125C: -0.5339 ns (at least 0), u_ring_node.request_addr[0]/Q to
            u_ring_bridge.read_data[1]/D; 13 of 20275 endpoints miss, by 2.834 ns in all
+   PASS  lvs          10 of 10 items passed, 851 s
+   PASS  drc          3 of 3 items passed, 1101 s
+   PASS  equiv        6 of 6 items passed, 1132 s
+   PASS  gatesim      24 of 24 items passed, 1160 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL eco_full_noextra (not signed off): 28 passed; failed: frozen, slack, record
+
+The ``except`` entry was dropped from the committed configuration, since added cells need none.
+Run D's figures: hold +0.008771 ns (shift, fast corner; +0.050 ns in ``func``), power 60.677 mW
+(release 1.0: 60.554 mW), IR drop 0.368%, 376 cells added, 0 removed, 11 resized, 0 moved, 1,213
+nets rerouted, 55,698 placed cells. The record check has no figures of release 1.1 to compare
+with, which is listed in ``signoff/pending``.
 
 Run B's drc item is the one run of the kit's extra rules on a release 1.1 GDS: no marker in 862
 rules. Run D's GDS differs from run B's only around the patch and was checked with the main
