@@ -49,11 +49,14 @@ ECO_ENV = BUILD_DIR=$(ECO_BUILD) LOG_DIR=$(ECO_LOGS) REPORT_DIR=$(ECO_REPORTS) \
   SYNTH_NETLIST=$(ECO_BUILD)/synth.v SCAN_CHAIN_FILE=$(ECO_CHAINS)
 
 ECO_STAGE_INPUTS := $(ECO_PATCH)/patch_cells.tcl $(ECO_PATCH)/cut.txt $(ECO_DIR)/eco.tcl $(ECO_DIR)/shift_hold.tcl \
+  $(ECO_DIR)/fold_check.py $(ECO_DIR)/find_cut.py \
   $(SETUP_INPUTS) flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py flow/shift_removal.tcl \
   scripts/check_clocks.tcl
-ECO_FINISH_INPUTS := $(ECO_BUILD)/7_eco.odb $(SETUP_INPUTS) flow/finish.tcl
+ECO_FIX_INPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco_slow.spef $(ECO_DIR)/eco_fix.tcl \
+  $(SETUP_INPUTS) flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py scripts/check_clocks.tcl
+ECO_FINISH_INPUTS := $(ECO_BUILD)/7_eco_fix.odb $(SETUP_INPUTS) flow/finish.tcl
 
-.PHONY: eco-cut eco-patch eco-route eco-finish eco-check-floorplan eco-check-shift eco-check-clocks eco-signoff-trial
+.PHONY: eco-cut eco-patch eco-route eco-fix eco-finish eco-check-floorplan eco-check-shift eco-check-clocks eco-signoff-trial
 
 define eco_stamp
 	@mkdir -p $(ECO_STAMPS)
@@ -77,9 +80,16 @@ $(ECO_PATCH)/cut.txt: $(ECO_START) $(ECO_DIR)/find_cut.py
 # the patch, mapped as synthesis maps the design, and its cells as Tcl for the ECO stage
 eco-patch: $(ECO_PATCH)/patch_cells.tcl
 
-$(ECO_PATCH)/patch_cells.tcl: $(ECO_PATCH)/cut.txt $(ECO_DIR)/patch.sv $(ECO_DIR)/patch.py $(ECO_DIR)/patch_synth.tcl
+# the latest arrival of each net of the cut in release 1.0's timing, for the patch's mapping
+$(ECO_PATCH)/arrivals.txt: $(ECO_PATCH)/cut.txt $(ECO_DIR)/cut_arrivals.tcl $(ECO_START) $(SETUP_INPUTS)
+	$(call eco_timed,eco_arrivals,IN_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) CUT_FILE=$< \
+	  ARRIVALS_OUT=$@ $(OPENROAD) $(ECO_DIR)/cut_arrivals.tcl)
+
+$(ECO_PATCH)/patch_cells.tcl: $(ECO_PATCH)/cut.txt $(ECO_PATCH)/arrivals.txt $(ECO_DIR)/patch.sv $(ECO_DIR)/patch.py \
+    $(ECO_DIR)/patch_synth.tcl
+	@mkdir -p $(ECO_LOGS)
 	python3 $(ECO_DIR)/patch.py wrapper $< --out $(ECO_PATCH)/cut.sv
-	PATCH_WRAPPER=$(ECO_PATCH)/cut.sv PATCH_PREFIX=$(ECO_PATCH)/patch \
+	PATCH_WRAPPER=$(ECO_PATCH)/cut.sv PATCH_ARRIVALS=$(ECO_PATCH)/arrivals.txt PATCH_PREFIX=$(ECO_PATCH)/patch \
 	  yosys -c $(ECO_DIR)/patch_synth.tcl > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }
 	python3 $(ECO_DIR)/patch.py tcl $(ECO_PATCH)/patch.json --out $@
 
@@ -93,14 +103,24 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_STAMPS)/eco.sha256 $(ECO_START)
 	$(call eco_timed,7_eco,$(ECO_ENV) IN_DB=$(ECO_START) OUT_DB=$@ START_SPEF=$(ECO_START_SPEF) \
 	  START_CHAINS=$(ECO_START_CHAINS) PATCH_DIR=$(ECO_PATCH) $(OPENROAD) $(ECO_DIR)/eco.tcl)
 
+# last fixes on the routed database: slew buffers, and the patch's nets beside the latest
+# clock nets routed again at a wider spacing
+eco-fix: $(ECO_BUILD)/7_eco_fix.odb
+
+$(ECO_STAMPS)/eco_fix.sha256: $(ECO_BUILD)/7_eco.odb force
+	$(call eco_stamp,$(ECO_FIX_INPUTS))
+
+$(ECO_BUILD)/7_eco_fix.odb: $(ECO_STAMPS)/eco_fix.sha256
+	$(call eco_timed,7_eco_fix,$(ECO_ENV) IN_DB=$(ECO_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) $(ECO_DIR)/eco_fix.tcl)
+
 # fill, final database and GDS, with release 1.0's finish stage
 eco-finish: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
 
-$(ECO_STAMPS)/finish.sha256: $(ECO_BUILD)/7_eco.odb force
+$(ECO_STAMPS)/finish.sha256: $(ECO_BUILD)/7_eco_fix.odb force
 	$(call eco_stamp,$(ECO_FINISH_INPUTS))
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/finish.sha256
-	$(call eco_timed,8_finish,$(ECO_ENV) IN_DB=$(ECO_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
+	$(call eco_timed,8_finish,$(ECO_ENV) IN_DB=$(ECO_BUILD)/7_eco_fix.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
 
 # the project's own checks on the ECO database, with its chain table
 eco-check-floorplan: $(ECO_BUILD)/final.odb
@@ -150,3 +170,11 @@ signoff-busy-release: eco-finish eco-source
 
 eco-signoff-run: $(ECO_BUILD)/final.odb
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+
+# The timed skew run on release 1.1's final netlist with its sign-off extraction (hours, outside
+# CI; make signoff writes the extraction). Six runs side by side: three seeds at each corner.
+.PHONY: eco-check-skew-sdf
+
+eco-check-skew-sdf: $(ECO_BUILD)/final.odb
+	$(MAKE) --no-print-directory -f mk/skew.mk check-skew-sdf SKEW_ODB=$(ECO_BUILD)/final.odb \
+	  SKEW_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics SKEW_DIR=$(ECO_BUILD)/skew_sdf SKEW_JOBS=6

@@ -324,7 +324,13 @@ foreach region [$block getRegions] {
   }
   lappend lane_details [format "%s %.0f%%" [$region getName] $fill]
 }
-result lane_regions [expr {$lane_ok && [llength $lane_details] == 8}] [join $lane_details ", "]
+# The four north regions shape global placement only, and flow/cts.tcl removes them, so a
+# database with the clock tree (which carries the tree's clock_trunk rule) holds the four lane
+# strips alone: release 1.1's ECO database is checked so.
+set tree_built [expr {[$block findNonDefaultRule clock_trunk] ne "NULL"}]
+set expected_regions [expr {$tree_built ? 4 : 8}]
+result lane_regions [expr {$lane_ok && [llength $lane_details] == $expected_regions}] \
+  "[join $lane_details {, }] ([expr {$tree_built ? {clock tree built, lane strips only} : {placed}}])"
 
 set macro_y0 [um [$core yMax]]
 foreach inst $macros {

@@ -49,8 +49,8 @@ reason = "elastic buffer words and ring request and read data, held stable until
 [frozen]
 start = "build/ilama_evb/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_busy_monitor.over*", "u_config_regs.busy_release*"]
-reason = "the four over flags and the nine BUSY_RELEASE flops of release 1.1 are new sinks of the core clock tree"
+except = ["u_busy_monitor.over*", "u_config_regs.busy_release*", "busy_release_clock_load*"]
+reason = "the four over flags and the nine BUSY_RELEASE flops of release 1.1 are new sinks of the core clock tree; the ECO's last stage (eco/busy_release/eco_fix.tcl) puts a dummy load beside the drivers of the SRAM clock nets that arrive more than 0.595 ns before the latest core sink, to keep the core clock skew within 0.6 ns"
 
 # the block's share of the 3% static drop; the chip's grid above the feed points takes the rest
 [[goal]]

@@ -232,13 +232,15 @@ proc instance_masters {block} {
   return $masters
 }
 
-# Legalization of the cells that are new since $masters, with every start cell LOCKED through
+# Legalization of the cells that are new since $masters, with every other cell LOCKED through
 # it and PLACED again after it. A start cell that repair resized keeps its place and
 # orientation, and goes back to its old size where the new one overlaps a neighbour or leaves
-# the core: in run B the legalizer moved 22 resized start cells by up to 19 um.
+# the core: in run B the legalizer moved 22 resized start cells by up to 19 um. A resized cell
+# of an earlier round of the ECO may move: run E kept 30 such cells at size 1 in round 2.
 proc legalize_changed {block masters} {
   set core [$block getCoreArea]
   set changed {}
+  set moving {}
   set reverted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -248,6 +250,12 @@ proc legalize_changed {block masters} {
     }
     set old_master [dict get $masters $name]
     if {$old_master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    # a cell of an earlier round is the ECO's own, and may move
+    if {![dict exists $::start_masters $name]} {
+      lappend changed $inst
+      dict set moving $name 1
       continue
     }
     set box [$inst getBBox]
@@ -273,7 +281,8 @@ proc legalize_changed {block masters} {
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters [$inst getName]]
+        && ![dict exists $moving [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -305,7 +314,78 @@ proc touched_nets {block pins_before changed} {
   return [dict keys $touched]
 }
 
-# timing repair, as in release 1.0's ECO stage
+# True when inst, resized in place, overlaps no other cell of $masters and stays in the core.
+proc has_room {block inst masters} {
+  set core [$block getCoreArea]
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax]} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [dict exists $masters [$other getName]]
+        && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax]
+        && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Start cells that repair resized where the new size has no room go back to their old size,
+# and where such a cell drives a net longer than 40 um, a buffer in a free site beside it
+# drives the net instead. In runs C to F repair upsized such drivers, which then went back to
+# size 1: _50326_ (an a21oi_1 with 50 to 67 fF of wire on the ring read path) in every round.
+proc buffer_without_room {block round masters} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || ![dict exists $::start_masters $name]} {
+      continue
+    }
+    set old_master [dict get $masters $name]
+    if {$old_master eq [[$inst getMaster] getName] || [has_room $block $inst $masters]} {
+      continue
+    }
+    puts "eco: $name kept at $old_master, because [[$inst getMaster] getName] has no room in its place"
+    $inst swapMaster [$::db findMaster $old_master]
+    lappend drivers $inst
+  }
+  set count 0
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach other [$net getITerms] {
+        lassign [location [$other getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                         + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+      if {$length <= 40} {
+        continue
+      }
+      incr count
+      lassign [location $inst] x y
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+        -buffer_name busy_release_drive_${round}_$count -net_name busy_release_drive_net_${round}_$count
+      puts [format "eco: sg13g2_buf_4 drives %s for %s (%s, %.0f um)" [$net getName] [$inst getName] \
+        [[$inst getMaster] getName] $length]
+    }
+  }
+  return [list [llength $drivers] $count]
+}
+
+# timing repair, as in release 1.0's ECO stage, with buffers where start cells cannot grow
 proc repair_round {block round removals} {
   set masters [instance_masters $block]
   set pins_before [net_pins $block]
@@ -314,6 +394,11 @@ proc repair_round {block round removals} {
   repair_design -slew_margin 10 -cap_margin 10
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  lassign [buffer_without_room $block $round $masters] kept buffered
+  puts "eco round $round: $kept start cells kept at their size, $buffered of them buffered"
+  if {$buffered} {
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal
+  }
   repair_timing -hold -hold_margin 0.05
   set_case_analysis 1 [get_ports scan_en]
   repair_timing -hold -hold_margin 0.05
@@ -335,10 +420,155 @@ proc marker_count {report} {
   return $count
 }
 
+# Taps: an occupancy or request address net whose driver is a size-1 cell, or whose slack in
+# the start is under 1.0 ns, reaches the patch through a buffer placed at its driver, so that
+# the patch's wires load no path of release 1.0. In run D the comparators read such nets
+# directly: an inv_1 of lane 3 then drove 155 fF and the element index behind it missed by
+# 0.152 ns. The request address flops start 1.0's read path, which had 0.089 ns left.
+# An occupancy tap drives the wire to the comparator, up to 300 um (lane 3), so it is a buf_4;
+# a request address tap stands 100 um or less from its decode. Run F used buf_2 for both, and
+# the tap of lane 2's bit 7 took 0.32 ns.
+set tap_masters {occupancy sg13g2_buf_4 request_addr sg13g2_buf_2}
+set tap_anchors {}
+proc tap_needed {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      # the database's names already carry the escapes that STA reads
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slack [get_property $pin slack_max]
+      return [list [expr {[regexp {_1$} $master] || $slack < 1.0}] $inst $master $slack]
+    }
+  }
+  error "eco: net [$net getName] has no driver"
+}
+
+# A load of an occupancy net belongs to 1.0's busy comparator when every register that its
+# output reaches through logic is u_busy_monitor.busy; the occupancy adders also reach other
+# registers. 1.0 placed its comparators apart from the adders (lanes 0 and 1 at x 810 to
+# 870 um, lanes 2 and 3 at 1,800 to 1,870 um, the top bits near 1,120 and 1,550 um), so the
+# patch's comparators are pulled to the same places, and the taps carry the bits there.
+proc busy_comparator_load {inst} {
+  set seen {}
+  set queue [list $inst]
+  set steps 0
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[incr steps] > 400} {
+      return 0
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set next [$load getInst]
+        set name [$next getName]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+          if {$name ne "u_busy_monitor.busy"} {
+            return 0
+          }
+          continue
+        }
+        lappend queue $next
+      }
+    }
+  }
+  return 1
+}
+
+# Folds: the patch's busy_force and read_force join 1.0's logic at early inputs of the gates
+# that give 1.0's next states, so that no gate is added on 1.0's late paths. Each entry is
+# a pin of the start, what is put in front of it, and the start master that the entry was
+# written for. 'and_not' is an sg13g2_nor2b_1 (pin AND NOT force), 'or' an sg13g2_or2_1 (pin
+# OR force). Each entry drives the gate's output, or the single load that it feeds, to the
+# value that makes the register's next state 1 whenever the force is 1, and leaves it as it
+# is otherwise; every net between a gated pin and the register's D pin has one load. The
+# pins are those with the most slack in release 1.0 (final database, slow corner, slack in
+# ns): where a gate's late input stands alone in its term, the term's driver is forced.
+#   read_data[0]  a22oi _50268_: A1 (7.296); B2 from and4 _50267_, forced 0 at C (1.032)
+#   read_data[1]  a22oi _50288_: A1 (7.316), B1 (1.292)
+#   read_data[2]  a22oi _50304_: A1 (7.296); B1 from nor4 _50298_, forced 0 at A (5.590)
+#   read_data[3]  a22oi _50320_: A1 (7.315); B1 from nor4 _50314_, forced 0 at A (5.802)
+#   read_data[4]  nor2b _50336_: A from nor2 _50334_, forced 0 at A (7.305); B_N from nand4
+#                 _50335_, forced 1 at A (5.977)
+#   read_data[5]  mux2 _50351_: A0 (7.323); A1 from nand3 _50350_, forced 1 at B (1.013)
+#   read_data[6]  inv _50366_ of o21ai _50365_, forced 0: A1 (7.190); B1 from nand3 _50364_,
+#                 forced 1 at A (0.568)
+#   read_data[7]  a22oi _50380_: A1 (7.299); B2 from nor4 _50379_, forced 0 at B (1.803)
+#   read_data[8]  a22oi _50394_: A1 (7.262); B2 from nor4 _50393_, forced 0 at A (1.040)
+#   busy          or4 _59137_: B (1.192)
+set folds {
+  read_force_0 _50268_ A1 and_not sg13g2_a22oi_1
+  read_force_0 _50267_ C  and_not sg13g2_and4_1
+  read_force_1 _50288_ A1 and_not sg13g2_a22oi_1
+  read_force_1 _50288_ B1 and_not sg13g2_a22oi_1
+  read_force_2 _50304_ A1 and_not sg13g2_a22oi_1
+  read_force_2 _50298_ A  or      sg13g2_nor4_1
+  read_force_3 _50320_ A1 and_not sg13g2_a22oi_1
+  read_force_3 _50314_ A  or      sg13g2_nor4_1
+  read_force_4 _50334_ A  or      sg13g2_nor2_1
+  read_force_4 _50335_ A  and_not sg13g2_nand4_1
+  read_force_5 _50351_ A0 or      sg13g2_mux2_1
+  read_force_5 _50350_ B  and_not sg13g2_nand3_1
+  read_force_6 _50365_ A1 or      sg13g2_o21ai_1
+  read_force_6 _50364_ A  and_not sg13g2_nand3_1
+  read_force_7 _50380_ A1 and_not sg13g2_a22oi_1
+  read_force_7 _50379_ B  or      sg13g2_nor4_1
+  read_force_8 _50394_ A1 and_not sg13g2_a22oi_1
+  read_force_8 _50393_ A  or      sg13g2_nor4_1
+  busy_force   _59137_ B  or      sg13g2_or4_1
+}
+
+proc fold_pin {block index port net inst_name pin op master_name} {
+  set inst [find_inst $inst_name]
+  set master [[$inst getMaster] getName]
+  if {$master ne $master_name} {
+    error "eco: fold $inst_name/$pin was written for $master_name, the start has $master"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old eq "NULL"} {
+    error "eco: fold $inst_name/$pin is on no net"
+  }
+  set gate_master [$::db findMaster [expr {$op eq "or" ? "sg13g2_or2_1" : "sg13g2_nor2b_1"}]]
+  set gate [odb::dbInst_create $block $gate_master busy_release_fold_$index]
+  set joined [odb::dbNet_create $block busy_release_fold_net_$index]
+  $iterm disconnect
+  $iterm connect $joined
+  if {$op eq "or"} {
+    [$gate findITerm A] connect $old
+    [$gate findITerm B] connect $net
+    [$gate findITerm X] connect $joined
+  } else {
+    [$gate findITerm B_N] connect $old
+    [$gate findITerm A] connect $net
+    [$gate findITerm Y] connect $joined
+  }
+  lassign [location $inst] x y
+  $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  puts "eco: [$gate_master getName] busy_release_fold_$index before $inst_name/$pin ($master), from $port"
+  return $gate
+}
+
 # The patch: its flops, named as synthesis names them, and the mapped gates of
 # eco/busy_release/patch.sv, joined to the nets that find_cut.py found.
 proc build_patch {block} {
   set cut {}
+  set taps {}
   foreach line [read_lines $::patch_dir/cut.txt] {
     if {[string match #* $line]} {
       continue
@@ -351,6 +581,33 @@ proc build_patch {block} {
       }
     } else {
       set net [pin_net [file dirname $name] [file tail $name]]
+    }
+    if {[regexp {^(occupancy|request_addr)_} $port]} {
+      lassign [tap_needed $net] needed driver master slack
+      if {$needed} {
+        set tap_master [$::db findMaster [dict get $::tap_masters [regsub {_\d+(_\d+)?$} $port {}]]]
+        set tap [odb::dbInst_create $block $tap_master busy_release_tap_$port]
+        set tapped [odb::dbNet_create $block busy_release_tap_net_$port]
+        [$tap findITerm A] connect $net
+        [$tap findITerm X] connect $tapped
+        lassign [location $driver] x y
+        $tap setLocation [expr {$x - [$tap_master getWidth] / 2}] [expr {$y - [$tap_master getHeight] / 2}]
+        $tap setPlacementStatus PLACED
+        set points {}
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isInputSignal] && $load ne $tap && [busy_comparator_load $load]} {
+            lappend points [location $load]
+          }
+        }
+        if {[llength $points]} {
+          dict set ::tap_anchors [$tapped getName] $points
+        }
+        puts [format "eco: %s taps %s beside its driver %s (%s, slack %.3f ns), %d loads of 1.0's comparator" \
+          [$tap getName] [$net getName] [$driver getName] $master $slack [llength $points]]
+        lappend taps $tap
+        set net $tapped
+      }
     }
     dict set cut $port $net
   }
@@ -381,14 +638,9 @@ proc build_patch {block} {
     lappend flops $inst
   }
 
-  # next states of busy and the read data move to the patch's outputs
-  foreach {name port} [concat {u_busy_monitor.busy busy_next} \
-      [concat {*}[lmap bit {0 1 2 3 4 5 6 7 8} {list u_ring_bridge.read_data\[$bit\] read_data_next_$bit}]]] {
-    set iterm [[find_inst $name] findITerm D]
-    set net [odb::dbNet_create $block busy_release_eco_$port]
-    $iterm disconnect
-    $iterm connect $net
-    dict set ports $port $net
+  # the forces, joined to 1.0's logic at the fold pins
+  foreach port [concat busy_force [lmap bit {0 1 2 3 4 5 6 7 8} {list read_force_$bit}]] {
+    dict set ports $port [odb::dbNet_create $block busy_release_eco_$port]
   }
 
   foreach port $patch_ports {
@@ -419,13 +671,29 @@ proc build_patch {block} {
     }
     lappend gates $inst
   }
-  return [list $flops $gates]
+
+  set fold_gates {}
+  set index 0
+  foreach {port inst_name pin op master} $::folds {
+    lappend fold_gates [fold_pin $block [incr index] $port [dict get $ports $port] $inst_name $pin $op $master]
+  }
+  set early {}
+  dict for {port net} $ports {
+    if {[regexp {^(busy_limit_|busy_release_q_|lane_enable_|request_|access_valid|over_\d+$)} $port]} {
+      dict set early [$net getName] 1
+    }
+  }
+  return [list $flops $gates $taps $fold_gates $early]
 }
 
 # Initial places: each new cell at the mean of the nets it joins, a net standing at the mean
 # of its start cells' pins (at its driver when it has more than eight) and of the new cells
-# on it, repeated until the places settle. Clock, reset and scan nets do not pull.
-proc initial_places {block cells} {
+# on it, repeated until the places settle. A tapped occupancy net stands at its loads in 1.0's
+# busy comparator, not at its tap. Clock, reset and scan nets do not pull, and the
+# nets in early, which arrive 3 ns or more ahead of the occupancy, pull a tenth as much, so
+# that the comparators stand at the late occupancy bits and their registers travel (run D
+# placed them halfway between the lanes and the configuration registers).
+proc initial_places {block cells early} {
   set new {}
   foreach inst $cells {
     dict set new [$inst getName] 1
@@ -441,6 +709,10 @@ proc initial_places {block cells} {
       set name [$net getName]
       dict lappend members $name [$inst getName]
       if {[dict exists $anchors $name]} {
+        continue
+      }
+      if {[dict exists $::tap_anchors $name]} {
+        dict set anchors $name [dict get $::tap_anchors $name]
         continue
       }
       set points {}
@@ -472,7 +744,7 @@ proc initial_places {block cells} {
     foreach inst $cells {
       set name [$inst getName]
       set sums {0.0 0.0}
-      set count 0
+      set count 0.0
       dict for {net names} $members {
         if {$name ni $names} {
           continue
@@ -488,10 +760,11 @@ proc initial_places {block cells} {
         }
         set x [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points])}]
         set y [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points])}]
-        set sums [list [expr {[lindex $sums 0] + $x}] [expr {[lindex $sums 1] + $y}]]
-        incr count
+        set weight [expr {[dict exists $early $net] ? 0.1 : 1.0}]
+        set sums [list [expr {[lindex $sums 0] + $weight * $x}] [expr {[lindex $sums 1] + $weight * $y}]]
+        set count [expr {$count + $weight}]
       }
-      dict set next $name [expr {$count ? [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]] : [dict get $places $name]}]
+      dict set next $name [expr {$count > 0 ? [list [expr {[lindex $sums 0] / $count}] [expr {[lindex $sums 1] / $count}]] : [dict get $places $name]}]
     }
     set places $next
   }
@@ -518,6 +791,7 @@ proc stitch_flops {block flops chain_file out_file} {
     dict set domains $chain $domain
   }
   set places {}
+  set direct {}
   foreach flop $flops {
     set name [string map {\\ {}} [$flop getName]]
     set best {}
@@ -527,6 +801,14 @@ proc stitch_flops {block flops chain_file out_file} {
       }
       foreach first [lrange $names 0 end-1] second [lrange $names 1 end] {
         if {[regexp {\.stage1(\[\d+\])?$} $first]} {
+          continue
+        }
+        # a link through a delay cell of release 1.0's shift hold repair is left whole
+        if {![dict exists $direct "$first $second"]} {
+          dict set direct "$first $second" [expr {[[[find_inst $second] findITerm SCD] getNet]
+            eq [[[find_inst $first] findITerm Q] getNet]}]
+        }
+        if {![dict get $direct "$first $second"]} {
           continue
         }
         foreach member [list $first $second] {
@@ -694,15 +976,20 @@ while {$needed} {
 
   if {$round == 1} {
     set pins_before [net_pins $block]
-    lassign [build_patch $block] flops gates
-    initial_places $block [concat $flops $gates]
+    lassign [build_patch $block] flops gates taps fold_gates early
+    # taps and folds stand at their start cells; the patch is placed around them
+    initial_places $block [concat $flops $gates] $early
     # the fill goes back in the finish stage, on the same sites wherever no cell was added
     remove_fillers
     lassign [legalize_changed $block $masters_before] changed reverted
     nearest_leaves $block $flops $leaf_latest
     stitch_flops $block $flops $start_chains $report_dir/scan_chains.txt
     set touched [touched_nets $block $pins_before $changed]
-    puts "eco round 1: [llength $flops] flops and [llength $gates] gates added"
+    # the patched logic against the next states of release 1.1, before anything is routed
+    write_verilog $::patch_dir/patched.v
+    exec python3 eco/busy_release/fold_check.py $::patch_dir/final_start.v $::patch_dir/patched.v \
+      --liberty $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib >@ stdout 2>@ stderr
+    puts "eco round 1: [llength $flops] flops, [llength $gates] gates, [llength $taps] taps and [llength $fold_gates] fold gates added"
   } else {
     set touched {}
     if {[timing_needed $last] || [llength $removals]} {
