@@ -52,7 +52,7 @@ ECO_STAGE_INPUTS := $(ECO_PATCH)/patch_cells.tcl $(ECO_PATCH)/cut.txt $(ECO_DIR)
   $(ECO_DIR)/fold_check.py $(ECO_DIR)/find_cut.py \
   $(SETUP_INPUTS) flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py flow/shift_removal.tcl \
   scripts/check_clocks.tcl
-ECO_FIX_INPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco_slow.spef $(ECO_DIR)/eco_fix.tcl \
+ECO_FIX_INPUTS := $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco_slow.spef $(ECO_DIR)/eco_fix.tcl $(ECO_DIR)/spef_pins.py \
   $(SETUP_INPUTS) flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py scripts/check_clocks.tcl
 ECO_FINISH_INPUTS := $(ECO_BUILD)/7_eco_fix.odb $(SETUP_INPUTS) flow/finish.tcl
 

@@ -49,19 +49,22 @@ reason = "elastic buffer words and ring request and read data, held stable until
 [frozen]
 start = "build/ilama_evb/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_busy_monitor.over*", "u_config_regs.busy_release*", "busy_release_clock_load*"]
-reason = "the four over flags and the nine BUSY_RELEASE flops of release 1.1 are new sinks of the core clock tree; the ECO's last stage (eco/busy_release/eco_fix.tcl) puts a dummy load beside the drivers of the SRAM clock nets that arrive more than 0.595 ns before the latest core sink, to keep the core clock skew within 0.6 ns"
+except = ["u_busy_monitor.over*", "u_config_regs.busy_release*"]
+reason = "the four over flags and the nine BUSY_RELEASE flops of release 1.1 are new sinks of the core clock tree"
 
 # the block's share of the 3% static drop; the chip's grid above the feed points takes the rest
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.0
 
-# ECO size, from trial run C (make eco-finish on build/ilama_evb/final.odb, three rounds):
-# 376 cells added, 0 moved and 1,213 nets rerouted by sign-off's count
+# ECO size, from trial run G (make eco-finish on build/ilama_evb/final.odb: three rounds of
+# eco/busy_release/eco.tcl and the last stage eco/busy_release/eco_fix.tcl): 386 cells added,
+# 0 moved, 3 resized and 920 nets rerouted by sign-off's count (--only frozen). The stage's
+# dummy clock loads are among the added cells; the frozen check counts no clock tree change
+# for them, as they are no sinks.
 [[goal]]
 figure = "cells_added"
-max = 376
+max = 386
 
 [[goal]]
 figure = "cells_moved"
@@ -69,7 +72,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1213
+max = 920
 
 # The extra rules take over an hour at this die size and are left out, as at a release of a
 # block of over 10,000 cells. signoff/ilama_evb_extra_rules.toml runs them on this GDS.

@@ -50,52 +50,15 @@ proc read_lines {path} {
   return [lsearch -all -inline -not -exact $lines {}]
 }
 
-# the core clock nets of the sinks within 10 ps of the latest arrival at slow, and the nets
-# that feed their leaf buffers
-proc latest_clock_nets {window} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::clock_arrival::active_edge $vertex]
-    if {$edge eq ""} {
-      continue
-    }
-    set late [::clock_arrival::edges $vertex $edge max]
-    set early [::clock_arrival::edges $vertex $edge min]
-    dict for {key time} $late {
-      lassign $key clock corner
-      if {$clock eq "core_clk" && $corner eq "slow" && [dict exists $early $key]} {
-        lappend arrivals [list [expr {($time + [dict get $early $key]) / 2.0}] $pin]
-      }
-    }
-  }
-  set latest [tcl::mathfunc::max {*}[lmap arrival $arrivals {lindex $arrival 0}]]
-  set nets {}
-  foreach arrival $arrivals {
-    lassign $arrival time pin
-    if {$latest - $time > $window * 1e-12} {
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] 1
-    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
-      set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
-      set input [[$inst findITerm A] getNet]
-      if {$input ne "NULL"} {
-        dict set nets [$input getName] 1
-      }
-    }
-  }
-  puts [format "eco fix: latest core clock arrival %.3f ns, %d clock nets within %d ps" \
-    [sta::time_sta_ui $latest] [dict size $nets] $window]
-  return [dict keys $nets]
-}
-
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 set touched {}
+
+# The incremental global route follows the edits made after it starts: with the edits ahead
+# of it, the first version of this stage left the new nets unrouted.
+global_route -start_incremental -congestion_report_file $congestion_report
 
 # slew: start drivers over the limit
 tee -quiet -variable limits {report_check_types -max_slew -violators}
@@ -197,7 +160,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $masters [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
         dict set touched [$net getName] 1
       }
     }
@@ -207,9 +170,11 @@ foreach inst [$block getInsts] {
 # A route of a few nets still leaves the 18 core clock nets with the clock_trunk rule open,
 # as round 1 of eco/busy_release/eco.tcl does, so a second pass routes the nets that the
 # extraction finds open.
-proc route_nets {names} {
+proc route_nets {names started} {
   global block congestion_report drc_report report_dir
-  global_route -start_incremental -congestion_report_file $congestion_report
+  if {!$started} {
+    global_route -start_incremental -congestion_report_file $congestion_report
+  }
   foreach name $names {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
@@ -244,23 +209,50 @@ proc route_nets {names} {
   }
 }
 
-# extraction of the written database in a process of its own, and its open nets
+# Extraction of the written database in a process of its own, and its open nets: those whose
+# resistor network falls apart (flow/spef_opens.py), and those with a pin that no wire reaches,
+# which the extraction leaves out of the net (eco/busy_release/spef_pins.py). Sign-off found
+# four such nets in the first version of this stage, which spef_opens.py had passed.
 proc written_opens {db prefix} {
   exec env IN_DB=$db EXTRACT_PREFIX=$prefix openroad -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
   set status [catch {exec python3 flow/spef_opens.py ${prefix}_slow.spef --out ${prefix}_slow.opens 2>@ stderr} message]
   if {![file exists ${prefix}_slow.opens]} {
     error "eco fix: the open-net check could not read ${prefix}_slow.spef: $message"
   }
-  return [read_lines ${prefix}_slow.opens]
+  set channel [open ${prefix}_pins.txt w]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    if {[llength $pins] >= 2} {
+      puts $channel "[$net getName] [join $pins { }]"
+    }
+  }
+  close $channel
+  set status [catch {exec python3 eco/busy_release/spef_pins.py ${prefix}_slow.spef --pins ${prefix}_pins.txt \
+    --out ${prefix}_slow.unreached >@ stdout 2>@ stderr} message options]
+  if {$status && [lindex [dict get $options -errorcode] end] != 1} {
+    error "eco fix: the pin check could not run: $message"
+  }
+  set opens [read_lines ${prefix}_slow.opens]
+  foreach line [read_lines ${prefix}_slow.unreached] {
+    set name [lindex $line 0]
+    if {[lsearch -exact $opens $name] < 0} {
+      lappend opens $name
+    }
+  }
+  return $opens
 }
 
 set prefix $build_dir/7_eco_fix
-route_nets [dict keys $touched]
+route_nets [dict keys $touched] 1
 write_db $out_db
 set opens [written_opens $out_db $prefix]
 puts "eco fix: [llength $opens] open nets after the first pass"
 if {[llength $opens]} {
-  route_nets $opens
+  route_nets $opens 0
   write_db $out_db
   set opens [written_opens $out_db $prefix]
   if {[llength $opens]} {
