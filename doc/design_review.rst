@@ -207,8 +207,10 @@ document, section Event building.
        loads the pointer flops that start release 1.0's worst paths (0.078 ns of setup left).
      - Serious
      - The patch is cut at the occupancy nets that release 1.0's comparators already read, found
-       in the database by random simulation. Per lane it adds a comparator, the flag's next-state
-       logic and its flop, and the register adds its decode and a read-mux input.
+       in the database by random simulation. Per lane it adds the comparators (release 1.0 has
+       no net for the limit comparison alone), the flag's next-state logic and its flop; the
+       register adds its decode, and its read term and the flags' ``busy`` term are joined at
+       early inputs of release 1.0's read-data and ``busy`` gates.
      - Sign-off checks equiv and slack on the ECO database
    * - 25
      - A lane over the limit with an open fragment of 140 elements is reset. The fragment's

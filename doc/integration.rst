@@ -35,9 +35,12 @@ Release 1.1 changes no port, pin, outline, clock or budget. It adds one register
      - 1,036 and 1,046 flops (the 13 new flops)
 
 Software that never writes 8'h0C sees release 1.0's ``busy`` cycle for cycle. Release 1.1's
-views are in ``eco/busy_release/views/`` and come from the ECO database of run D, which is not
-signed off (setup misses by 0.534 ns at the slow corner, run record Release 1.1 ECO). The notes
-below give release 1.0's figures.
+ports, pins, outline and pin order are release 1.0's, unchanged by the ECO. Its views are in
+``eco/busy_release/views/`` and come from the ECO database of run G (run record Release 1.1
+ECO), which its own sign-off configuration signs off; ``make handoff`` builds them with the
+GDS, the netlists and the SPEF, beside release 1.0's. In release 1.1 the core clock skew is
+0.598 ns (0.592 ns in release 1.0), and three dummy loads stand on the SRAM clock nets of lane 0
+and of lane 3's low SRAM. The notes below give release 1.0's figures.
 
 Outline and pins
 ----------------

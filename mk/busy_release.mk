@@ -178,3 +178,11 @@ eco-signoff-run: $(ECO_BUILD)/final.odb
 eco-check-skew-sdf: $(ECO_BUILD)/final.odb
 	$(MAKE) --no-print-directory -f mk/skew.mk check-skew-sdf SKEW_ODB=$(ECO_BUILD)/final.odb \
 	  SKEW_SPEF_DIR=build/signoff/$(ECO_NAME)/parasitics SKEW_DIR=$(ECO_BUILD)/skew_sdf SKEW_JOBS=6
+
+# a picture of the ECO database, with the cells that the ECO added in red
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/final.odb
+	IN_DB=$< PICTURE=$(ECO_REPORTS)/eco_layout.png \
+	  PICTURE_HIGHLIGHT=busy_release_,u_busy_monitor.over,u_config_regs.busy_release \
+	  openroad -python -exit scripts/layout_picture.py

@@ -354,6 +354,39 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      -
      -
+   * - E
+     - before ``4a7abf3`` (9)
+     - release 1.1 ECO, folds and taps, stopped in round 3
+     - -1.413
+     - -2.837
+     - +0.050 (fast)
+     - 0.596
+     -
+     - 0
+     -
+     -
+   * - F
+     - before ``4a7abf3`` (9)
+     - release 1.1 ECO, arrival-aware mapping, stopped in round 3
+     - -0.359
+     - -0.545
+     - +0.050 (fast)
+     - 0.598
+     -
+     - 0
+     -
+     -
+   * - G
+     - ``4a7abf3``
+     - release 1.1 ECO, three rounds and the last stage, sign-off
+     - +0.019
+     - 0.000
+     - +0.050 (fast)
+     - 0.600
+     -
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -378,6 +411,11 @@ changed no input of the flow stages.
 resized start cells. B to D start from F5's database and are recorded in ``busy_release_eco.rst``;
 their hold and skew come from the stage's own extraction and clock check, B's and D's setup
 from ``signoff``.
+
+(9) With working-tree versions of ``eco/busy_release/`` that ``4a7abf3`` then recorded, each
+run taking one more of the changes listed in ``busy_release_eco.rst``, section Runs E to G.
+E to G start from F5's database; their setup, hold and skew are the stage's own figures after
+its last round (G: after the last stage, ``eco/busy_release/eco_fix.tcl``).
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

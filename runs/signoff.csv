@@ -15,3 +15,19 @@ ilama_evb,setup_slack_ns,0.078118
 ilama_evb,synth_cells,45371
 ilama_evb,timed_endpoints,50979
 ilama_evb,wire_length_um,4.04641e+06
+ilama_evb_busy_release,bench_element_bits,24
+ilama_evb_busy_release,bench_lane_mbps,2565.1
+ilama_evb_busy_release,bench_latency_cycles,11
+ilama_evb_busy_release,cell_area_um2,1.19488e+06
+ilama_evb_busy_release,core_area_um2,4.24625e+06
+ilama_evb_busy_release,die_area_um2,4.50649e+06
+ilama_evb_busy_release,excepted_endpoints,3368
+ilama_evb_busy_release,exceptions,30
+ilama_evb_busy_release,hold_slack_ns,0.007107
+ilama_evb_busy_release,max_delays_ns,4
+ilama_evb_busy_release,period_ns,8.51
+ilama_evb_busy_release,power_mw,60.71
+ilama_evb_busy_release,setup_slack_ns,0.022298
+ilama_evb_busy_release,synth_cells,45722
+ilama_evb_busy_release,timed_endpoints,51057
+ilama_evb_busy_release,wire_length_um,4.09609e+06

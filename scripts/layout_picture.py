@@ -1,5 +1,6 @@
 """Run from the repository as: openroad -python -exit scripts/layout_picture.py
-(IN_DB and PICTURE override the placed database and the image path)."""
+(IN_DB and PICTURE override the placed database and the image path; PICTURE_HIGHLIGHT, a
+comma-separated list of instance name prefixes, marks those instances in red)."""
 
 import os
 import re
@@ -37,6 +38,7 @@ styles = [
     ("core", 0x808080, 0x808080, 1),
     ("die", 0x000000, 0x000000, 1),
     ("port", 0xC000C0, 0xC000C0, 0),
+    ("highlight", 0xE02020, 0xA00000, 0),
     ("label", 0x000000, 0x000000, 0),
 ]
 layers = {}
@@ -60,7 +62,8 @@ rows = (die.yMax() - die.yMin()) // step + 1
 area = [[0.0] * columns for _ in range(rows)]
 for inst in block.getInsts():
     master = inst.getMaster()
-    if master.isBlock() or not inst.isPlaced():
+    # fill cells aside, so that a final database shows its logic as a placed one does
+    if master.isBlock() or not inst.isPlaced() or master.getName().startswith("sg13g2_fill"):
         continue
     box = inst.getBBox()
     column = (box.xMin() + box.xMax()) // 2 // step
@@ -113,6 +116,22 @@ for bterm in block.getBTerms():
         x = (box.xMin() + box.xMax()) // 2
         y = (box.yMin() + box.yMax()) // 2
         top.shapes(layers["port"]).insert(kdb.Box(x - mark // 2, y - mark, x + mark // 2, y + mark))
+
+# highlighted instances, each drawn at least 6 um wide so that it shows at this scale
+prefixes = [prefix for prefix in os.environ.get("PICTURE_HIGHLIGHT", "").split(",") if prefix]
+if prefixes:
+    half = int(3 * dbu)
+    marked = 0
+    for inst in block.getInsts():
+        name = inst.getName().replace("\\", "")
+        if not any(name.startswith(prefix) for prefix in prefixes):
+            continue
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) // 2
+        y = (box.yMin() + box.yMax()) // 2
+        top.shapes(layers["highlight"]).insert(kdb.Box(x - half, y - half, x + half, y + half))
+        marked += 1
+    print(f"layout_picture: {marked} instances marked")
 
 view = klay.LayoutView()
 view.set_config("background-color", "#ffffff")

@@ -59,9 +59,9 @@ max = 2.0
 
 # ECO size, from trial run G (make eco-finish on build/ilama_evb/final.odb: three rounds of
 # eco/busy_release/eco.tcl and the last stage eco/busy_release/eco_fix.tcl): 386 cells added,
-# 0 moved, 3 resized and 920 nets rerouted by sign-off's count (--only frozen). The stage's
-# dummy clock loads are among the added cells; the frozen check counts no clock tree change
-# for them, as they are no sinks.
+# 0 moved, 3 resized and 928 nets rerouted by sign-off's count on run G's final database. The
+# stage's dummy clock loads are among the added cells; the frozen check counts no clock tree
+# change for them, as they are no sinks.
 [[goal]]
 figure = "cells_added"
 max = 386
@@ -72,7 +72,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 920
+max = 928
 
 # The extra rules take over an hour at this die size and are left out, as at a release of a
 # block of over 10,000 cells. signoff/ilama_evb_extra_rules.toml runs them on this GDS.
