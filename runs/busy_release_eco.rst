@@ -5,8 +5,9 @@ Release 1.1 adds the ``BUSY_RELEASE`` register and the per-lane ``over`` flag (I
 section Header-trailer limit and busy) as an all-layer ECO on release 1.0's signed-off database.
 ``make eco-finish`` applies the patches in ``eco/busy_release/`` to a copy of the sources under
 ``build/ilama_evb_busy_release/src``, synthesizes the copy, and runs ``eco/busy_release/eco.tcl``
-on ``build/ilama_evb/final.odb`` into ``build/ilama_evb_busy_release``. Release 1.1 is not signed
-off: every trial misses setup, and the miss stands in ``signoff/pending``.
+on ``build/ilama_evb/final.odb`` into ``build/ilama_evb_busy_release``, and the last stage
+``eco/busy_release/eco_fix.tcl`` finishes it. Runs A to D missed setup; run G, the fourth
+attempt, closes it and is signed off (section Sign-off of run G).
 
 Release 1.0 rebuilt (F6)
 ------------------------
@@ -211,19 +212,258 @@ Three attempts (runs A to C, with run D its repeat) did not remove the miss, and
   paths see one short load, and map the comparators for depth rather than area.
 * Repair by buffering on the new branches rather than by upsizing start cells.
 
+Runs E to G: the fourth attempt
+-------------------------------
+
+Runs E, F and G took the fixes above one step at a time, each from what the last one's paths
+showed. All three start from F5's database, with every start cell locked, and the rounds as
+before. Their figures are from the stage's own extraction and clock check.
+
+* Folds (E on). The patch no longer joins 1.0's next states behind 1.0's last gates. Its outputs
+  are ``busy_force`` (any lane's held flag) and ``read_force`` (``BUSY_RELEASE`` on a read of
+  8'h0C), and the stage puts one gate in front of an early input of the gate, or of the single
+  load gate, that gives each next state, so that the state reads 1 wherever the force is 1: an
+  ``or2`` in front of input B of the ``or4`` that gives ``busy``, and two gates for each read data
+  bit, on the inputs with 0.57 to 7.3 ns of slack in 1.0. The late inputs pass the same gates as in
+  1.0. The table of the 19 pins is in ``eco/busy_release/eco.tcl`` with each pin's slack.
+  ``eco/busy_release/fold_check.py`` simulates the patched netlist against 1.0's on 4,096 random
+  register states (half of them reading 8'h0C) and compares the next states of ``busy``, the
+  read data, the ``over`` flags and ``BUSY_RELEASE`` with the interface document's; it runs
+  inside the stage before routing. It passed on run D's sign-off netlist and failed on a copy
+  with the D pins of ``read_data[1]`` and ``read_data[2]`` swapped ("read_data[1]: 1602 of 4096
+  samples differ").
+* Taps (E on). An occupancy or request address net whose driver is a size-1 cell or has less
+  than 1.0 ns of slack reaches the patch through a buffer at its driver: 38 taps, 30 of them on
+  occupancy nets.
+* Mapping (F on). ``eco/busy_release/cut_arrivals.tcl`` reads each cut net's latest arrival in
+  1.0's timing, and ABC maps the patch with those arrivals (``read_blif -n``, ``strash; dch; map``),
+  in place of Yosys's ``abc`` pass, which takes every input as arriving at once. From G on, the
+  arrivals are scaled by one half, since a placed gate of the patch took 0.37 ns on average where
+  ABC counts 0.08 to 0.25 ns, and the comparators are written with the two top bits, which the
+  occupancy adders give last, next to the output (``eco/busy_release/patch.sv``).
+* Placement (F on). A tapped occupancy net stands, for the patch's initial places, at its loads in
+  1.0's own busy comparator, which 1.0 placed apart from the adders, and the nets that arrive
+  3 ns or more ahead of the occupancy pull a tenth as much.
+* Repair (F on). A cell of an earlier round may be resized and move; from G on, a start cell that
+  repair upsizes where the new size has no room goes back to its size, and a buffer in a free site
+  beside it drives its net if that is longer than 40 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, round
+     - Setup slow (ns)
+     - Hold fast (ns)
+     - Shift hold fast (ns)
+     - Core skew (ns)
+     - Open nets
+     - Cells added
+     - Nets rerouted
+     - Time (s)
+   * - E, 1
+     - -1.371
+     - +0.035
+     - +0.0351
+     - 0.573
+     - 19
+     - 360
+     - 477
+     - 1,022
+   * - E, 2
+     - -1.413
+     - +0.050
+     - +0.0090
+     - 0.596
+     - 0
+     - 70
+     - 255
+     - 912
+   * - F, 1
+     - -0.241
+     - +0.034
+     - +0.0342
+     - 0.574
+     - 19
+     - 423
+     - 547
+     - 833
+   * - F, 2
+     - -0.359
+     - +0.050
+     - +0.0092
+     - 0.598
+     - 0
+     - 33
+     - 150
+     - 760
+   * - G, 1
+     - -0.364
+     - +0.050
+     - +0.0487
+     - 0.573
+     - 18
+     - 348
+     - 466
+     - 1,036
+   * - G, 2
+     - +0.019
+     - +0.050
+     - +0.0088
+     - 0.601
+     - 0
+     - 35
+     - 112
+     - 609
+   * - G, 3
+     - +0.019
+     - +0.050
+     - +0.0088
+     - 0.601
+     - 0
+     - 0
+     - 0
+     - 490
+
+E and F were stopped in their third round, whose repair had changed two cells or none. Run G's
+patch: 277 gates mapped from ``eco/busy_release/patch.sv``, 13 scan flops, 38 taps and 19 fold
+gates, added in round 1 with one hold buffer (348 cells); round 2's repair added 35 and resized
+three start cells, and the last stage four (the stage's counts; sign-off's count is below).
+
+* E: the comparators, mapped by Yosys's ``abc`` pass, joined the lanes in a chain of gates 470 um
+  long, with an ``o21ai_1`` on 52 fF (0.86 ns), and the repair of round 2 kept 30 of round 1's
+  own cells at size 1, because it treated them as start cells. ``read_data[4]`` was at 0.000 ns.
+* F: the worst path ran from lane 2's bit 7 through a ``buf_2`` tap (0.32 ns) and eight patch
+  gates of 0.29 to 0.47 ns each. ``read_data[4]`` missed by 0.144 ns: the wire of ``_50326_``, an
+  ``a21oi_1`` of 1.0 on that path, grew from 50 to 60 fF after routing, and its upsizing had no
+  room.
+* G: setup +0.019 ns (``busy`` +0.114 ns after round 1), hold and shift hold as in 1.0. Two
+  things were left: the core clock skew at 0.601 ns, and one pin over the slew limit,
+  ``_58330_/Y`` of 1.0 (an ``xnor2_1`` on a 230 um wire, 1.04 ns against 1.0 ns). The latest
+  sinks (``clknet_leaf_293_core_clk_regs``, lane 1's writer) arrived 11 ps later than in 1.0: the
+  wire of their parent ``clknet_7_25__leaf_core_clk_regs`` gained 6 fF, 3.4 fF of it coupling to
+  four of the patch's lane 1 nets (``eco/busy_release/coupled_nets.py`` on the stage's SPEF).
+
+The 18 or 19 core clock nets that every first round leaves open carry the ``clock_trunk``
+non-default rule of 1.0's tree (``core_clk_trunk14368`` and the branches below it). A route of only
+eight nets on G's database left the same 18 open, so the incremental route, not the patch,
+breaks them; they are routed again in the next pass, which moves the core clock arrivals by up to
+a few picoseconds.
+
+The last stage (G)
+------------------
+
+``eco/busy_release/eco_fix.tcl`` (``make eco-fix``) runs on the ECO stage's routed database and
+writes ``7_eco_fix.odb``, which the finish stage fills. It reads the stage's extraction, then:
+
+* buffers every start cell output over the slew limit at a free site beside it: one,
+  ``_58330_/Y`` (an ``sg13g2_buf_4`` now drives its 230 um wire);
+* puts a dummy load, as the tree builder's own ``clkload`` cells are, beside the driver of each
+  core clock net whose sinks arrive more than 0.595 ns before the latest sink: an ``inv_8`` on the
+  SRAM clock nets of lane 0 (2.1 and 1.9 ps short) and an ``inv_16`` on lane 3's low SRAM
+  (5.8 ps). An ``sg13g2_buf_16`` slows by about 0.31 ps per fF (its Liberty table). Those SRAMs
+  have over 1 ns of setup slack on their read paths and at least 0.07 ns of hold at their inputs;
+* routes the changed nets (five), extracts the written database in a process of its own, and
+  routes again the nets that extraction finds open: 12 trunk nets with the ``clock_trunk`` rule
+  in this run. A net counts as open where its resistor network falls apart
+  (``flow/spef_opens.py``) or where a pin of the database is missing from its extracted net
+  (``eco/busy_release/spef_pins.py``). The first version of the stage edited the database
+  before it started the incremental route and routed no clock net, so the new slew net and
+  the loads' pins stayed unrouted; ``spef_opens.py`` passed them, and sign-off's routing, LVS
+  and parasitics checks failed on those four nets. ``spef_pins.py`` lists the same four nets
+  on that database and none on the final one.
+
+Routing the four patch nets beside ``clknet_7_25__leaf_core_clk_regs`` again at three times the
+spacing had been tried first: the net's wire capacitance stayed at 313.8 fF, as other nets took
+the tracks, and the skew stayed at 0.601 ns, so that step was dropped.
+
+After the stage, by its own extraction and the project's clock check: setup +0.022 ns at slow,
+hold +0.050 ns at fast, no open net, and core clock skew 0.598 ns (sinks 1.436 to 2.034 ns).
+The loads raised the earliest sinks by 11 ps, and the routing of the trunk nets moved the latest
+by 8 ps, so the ECO spends 6 of the 8 ps of skew that release 1.0 left. Sign-off's count on
+the final database: 386 cells added, 0 removed, 3 resized, 0 moved, 928 nets rerouted; these
+are the configuration's goals. The goals were first set from the stage's first version (920
+nets rerouted), and the first full sign-off of the final database failed that goal alone
+(928).
+
+Sign-off of run G
+-----------------
+
+Run G's final database (built by the scripts of ``5050775``) was signed off at ``702745f``, which
+adds the goal of 928 rerouted nets and the views. ``make signoff-busy-release`` builds the
+hand-off views, runs the own checks beside the sign-off command and compares the figures with
+``runs/signoff.csv``, where a ``--record`` run on the same database had written them (a release
+run may not record). Beside it, ``signoff run signoff/ilama_evb_busy_release.toml --release``::
+
+   PASS  slack        42 of 42 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        8 of 8 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ilama_evb_busy_release: 32 passed; not applicable: levels, faults
+
+The two runs gave the same verdict; the release run notes that the kit's extra rules were not
+run, as at a release of over 10,000 cells. ``make eco-handoff`` then built and checked the 20
+views and wrote their manifest (sign-off verdict PASS). The lock check passed in the
+workspace.
+
+The own checks beside it: floorplan 11 of 11 (the lane strips alone, as the check now expects
+once the tree is built, and the chain table with chains 3 and 4 at 1,036 and 1,046 flops),
+clocks (core 2.136 ns insertion, 0.598 ns skew), Gray buses, the reset simulation, and the shift
+simulation through 13 chains and 9,885 flops. Figures: setup +0.022298 ns (``request_addr[0]``
+to ``read_data[1]``, slow), hold +0.050406 ns (``func``, fast), output hold +0.007107 ns
+(``ring_out``, ``shift``, fast), power 60.710 mW, IR drop 0.368%, 55,708 placed cells.
+
+Against release 1.0 (F5's database, whose sign-off figures F3 to F6 share):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1, run G
+   * - Setup, slow (ns)
+     - +0.078
+     - +0.022
+   * - Hold, fast, ``func`` (ns)
+     - +0.050
+     - +0.050
+   * - Output hold, ``ring_out``, ``shift``, fast (ns)
+     - +0.0082
+     - +0.0071
+   * - Core clock skew, slow (ns)
+     - 0.592
+     - 0.598
+   * - Power (mW)
+     - 60.554
+     - 60.710
+   * - Cells added, removed, resized, moved
+     -
+     - 386, 0, 3, 0
+   * - Nets rerouted
+     -
+     - 928
+
+The ECO spends 1.1 ps of the 8.2 ps of output hold on ``ring_out`` that release 1.0 left in
+shift mode, which the stage's own shift hold figure (+0.0088 ns, with its own port budget)
+did not show; the cause was not looked for.
+
 Not run or not finished
 -----------------------
 
-* The timed skew run (``make check-skew-sdf``, 2,100 crossings, three seeds at each corner) was
-  started on run B's final netlist with the stage's own slow and fast parasitics at 00:05. Each
-  run needs about 3 hours, and they had not ended when this was recorded.
-* The floorplan check (``eco-check-floorplan``) fails its ``lane_regions`` row on the final
-  database of either release, because the four north regions are removed at the clock-tree stage.
-  Release 1.0 runs the check on the placed database. The ECO's other rows, the chain table among
-  them, passed on run B.
-* The shift simulation passed on run B's database through all 13 chains. It was not repeated on
-  run D.
-* The incremental global route left no file with a control-character name in any trial. The
-  stage names its congestion report for both incremental calls, and looks for new files in the
-  working folder after every routing call. Release 1.0's ECO stage is unchanged, so it still
-  leaves that file.
+* The timed skew run (``make eco-check-skew-sdf``: ``make check-skew-sdf`` at 2,100 crossings,
+  three seeds at each corner, with sign-off's extraction) has not run on run G's database. Each
+  run needs about three hours; run G's final database was written about 1.5 hours before this
+  landing. Run B's runs were lost at the last stop. Listed in ``signoff/pending``.
+* ``make signoff`` through both releases in a clean clone was not run at ``702745f``: the clone
+  F7 of ``3b76e98`` rebuilt release 1.0 (``make finish``, 82 minutes beside the trials; its
+  ``final.odb`` writes the same DEF as F5's, though the binary differs), was pulled to
+  ``5050775`` and ran ``make eco-finish``: its rounds gave run G's figures, and its final
+  database writes a DEF equal to run G's byte for byte (its GDS differs, as GDS files carry the
+  time of writing). No sign-off ran in the clone, for lack of time before this landing.
+* The kit's extra DRC rules ran on run B's GDS (no marker in 862 rules), not on run G's.
+* The incremental global route left no file with a control-character name in any trial, nor in
+  the last stage. The stage names its congestion report for both incremental calls, and looks
+  for new files in the working folder after every routing call. Release 1.0's ECO stage is
+  unchanged, so it still leaves that file (clone F7 has it again).
