@@ -462,7 +462,10 @@ Not run or not finished
   ``5050775`` and ran ``make eco-finish``: its rounds gave run G's figures, and its final
   database writes a DEF equal to run G's byte for byte (its GDS differs, as GDS files carry the
   time of writing). No sign-off ran in the clone, for lack of time before this landing.
-* The kit's extra DRC rules ran on run B's GDS (no marker in 862 rules), not on run G's.
+* The kit's extra DRC rules ran on run B's GDS (no marker in 862 rules). On run G's GDS,
+  ``signoff run signoff/ilama_evb_extra_rules.toml --only drc`` was started at 07:35 beside the
+  sign-off runs, and its extra-rules pass, which runs on one core, had not ended when this was
+  landed an hour later (release 1.0's took 48 minutes); the stop ends it, so it has no result.
 * The incremental global route left no file with a control-character name in any trial, nor in
   the last stage. The stage names its congestion report for both incremental calls, and looks
   for new files in the working folder after every routing call. Release 1.0's ECO stage is
