@@ -447,7 +447,38 @@ Against release 1.0 (F5's database, whose sign-off figures F3 to F6 share):
 
 The ECO spends 1.1 ps of the 8.2 ps of output hold on ``ring_out`` that release 1.0 left in
 shift mode, which the stage's own shift hold figure (+0.0088 ns, with its own port budget)
-did not show; the cause was not looked for.
+did not show. The cause was read from sign-off's shift hold reports of both releases and from
+the mean arrival of the test clock at its 9,872 and 9,885 flops at the fast corner, measured
+on each database with its extraction by ``runs/probes/mean_clock_arrival.tcl``, which calls the
+clock arrival procedure that the shift SDC sources. The shift SDC times each port against the flop
+whose clock arrival lies nearest that mean:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, extraction
+     - Mean test clock arrival, fast (ns)
+     - Reference flop
+   * - Release 1.0 final, sign-off's
+     - 0.67104
+     - ``g_lane[0].u_slot_table.g_entry[12].stored[18]``
+   * - Run G after the three ECO rounds, the stage's own
+     - 0.67209
+     - ``g_lane[0].u_slot_table.g_entry[12].stored[3]``
+   * - Run G after the last stage, the stage's own
+     - 0.67385
+     - ``g_lane[0].u_slot_table.g_entry[0].stored[3]``
+   * - Run G final, sign-off's
+     - 0.67385
+     - ``g_lane[0].u_slot_table.g_entry[0].stored[3]``
+
+The mean rose by 2.8 ps: 1.0 ps in the rounds (13 new flops and the rerouted clock nets) and
+1.8 ps in the last stage, whose dummy loads delay the earliest core clock nets by design, to
+bring core skew under 0.6 ns. The required time of the ``ring_out`` hold check rose by the same
+2.7 ps (with the early derate of 0.95), while the data path from
+``u_ring_node.delay_line[15]`` gained 1.6 ps (``ring_clk`` input and its root buffer 0.8 and
+1.9 fF more load after rerouting); the difference is the 1.1 ps. The skew fix and the shift
+port budget thus pull against each other; the margin left is 7.1 ps.
 
 Not run or not finished
 -----------------------
