@@ -276,7 +276,9 @@ while {$needed} {
     error "eco: $max_rounds rounds left [llength $opens] open nets, [llength $removals] shift removal pins or a timing miss"
   }
   set repaired 1
-  global_route -start_incremental
+  # Named, because without a name the first call of a session writes its congestion report
+  # into the working folder under a control-character name.
+  global_route -start_incremental -congestion_report_file $report_dir/7_eco_congestion_start.rpt
   set touched {}
   if {[timing_needed $last] || [llength $removals]} {
     set touched [repair_round $block $round $removals]
