@@ -183,9 +183,10 @@ Run D's figures: hold +0.008771 ns (shift, fast corner; +0.050 ns in ``func``), 
 nets rerouted, 55,698 placed cells. The record check has no figures of release 1.1 to compare
 with, which is listed in ``signoff/pending``.
 
-Run B's drc item is the one run of the kit's extra rules on a release 1.1 GDS: no marker in 862
-rules. Run D's GDS differs from run B's only around the patch and was checked with the main
-rules alone.
+Run B's drc item was the first run of the kit's extra rules on a release 1.1 GDS: no marker in
+862 rules. Run D's GDS differs from run B's only around the patch and was checked with the main
+rules alone. Run G's GDS, the released one, was checked with the extra rules too (section
+Sign-off of run G).
 
 Cause
 -----
@@ -408,6 +409,21 @@ run, as at a release of over 10,000 cells. ``make eco-handoff`` then built and c
 views and wrote their manifest (sign-off verdict PASS). The lock check passed in the
 workspace.
 
+The kit's extra DRC rules ran on run G's GDS from their own configuration,
+``signoff run signoff/ilama_evb_extra_rules.toml --only drc --out build/signoff_extra_g``
+(started at 08:59 on 2026-12-23 beside the timed skew runs and two clean-clone builds)::
+
+   PASS  drc          3 of 3 items passed, 2237 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ilama_evb_extra_rules (not signed off): 1 passed; not run: lock, ...
+
+Its deck item ran 862 KLayout rules and found no marker, with no shape of the database missing
+from the GDS and no cell differing. The verdict is PARTIAL because ``--only drc`` runs that one
+check. Density was not checked here, nor by the main configuration's drc item: the block's GDS
+carries no density fill, which the chip's fill and density check supply (integration notes,
+section Checks not run).
+
 The own checks beside it: floorplan 11 of 11 (the lane strips alone, as the check now expects
 once the tree is built, and the chain table with chains 3 and 4 at 1,036 and 1,046 flops),
 clocks (core 2.136 ns insertion, 0.598 ns skew), Gray buses, the reset simulation, and the shift
@@ -493,10 +509,6 @@ Not run or not finished
   ``5050775`` and ran ``make eco-finish``: its rounds gave run G's figures, and its final
   database writes a DEF equal to run G's byte for byte (its GDS differs, as GDS files carry the
   time of writing). No sign-off ran in the clone, for lack of time before this landing.
-* The kit's extra DRC rules ran on run B's GDS (no marker in 862 rules). On run G's GDS,
-  ``signoff run signoff/ilama_evb_extra_rules.toml --only drc`` was started at 07:35 beside the
-  sign-off runs, and its extra-rules pass, which runs on one core, had not ended when this was
-  landed an hour later (release 1.0's took 48 minutes); the stop ends it, so it has no result.
 * The incremental global route left no file with a control-character name in any trial, nor in
   the last stage. The stage names its congestion report for both incremental calls, and looks
   for new files in the working folder after every routing call. Release 1.0's ECO stage is
