@@ -37,7 +37,9 @@ Release 1.1 changes no port, pin, outline, clock or budget. It adds one register
 Software that never writes 8'h0C sees release 1.0's ``busy`` cycle for cycle. Release 1.1's
 ports, pins, outline and pin order are release 1.0's, unchanged by the ECO. Its views are in
 ``eco/busy_release/views/`` and come from the ECO database of run G (run record Release 1.1
-ECO), which its own sign-off configuration signs off; ``make handoff`` builds them with the
+ECO), which its own sign-off configuration signs off; ``make signoff`` in a clean clone (run F9,
+``8fd9f1c``) signed off both releases and rebuilt release 1.1's database with the same DEF as
+run G's. ``make handoff`` builds them with the
 GDS, the netlists and the SPEF, beside release 1.0's. In release 1.1 the core clock skew is
 0.598 ns (0.592 ns in release 1.0), and three dummy loads stand on the SRAM clock nets of lane 0
 and of lane 3's low SRAM. The notes below give release 1.0's figures.

@@ -387,6 +387,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      -
      -
+   * - F8
+     - ``5ccc060`` (10)
+     - ``make signoff`` in a new clone, both releases, SIGNOFF PASS
+     - +0.022
+     - 0.000
+     - +0.007 (fast, shift output)
+     - 0.598
+     -
+     - 0
+     - 55,708
+     - 1.195
+   * - F9
+     - ``8fd9f1c`` (10)
+     - ``make signoff`` in a new clone, both releases, SIGNOFF PASS
+     - +0.022
+     - 0.000
+     - +0.007 (fast, shift output)
+     - 0.598
+     -
+     - 0
+     - 55,708
+     - 1.195
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -416,6 +438,9 @@ from ``signoff``.
 run taking one more of the changes listed in ``busy_release_eco.rst``, section Runs E to G.
 E to G start from F5's database; their setup, hold and skew are the stage's own figures after
 its last round (G: after the last stage, ``eco/busy_release/eco_fix.tcl``).
+
+(10) Release 1.1's sign-off figures; release 1.0's in the same run equal F6's. Recorded in
+``busy_release_eco.rst``, section Clean clones F8 and F9.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

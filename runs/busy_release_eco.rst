@@ -424,6 +424,39 @@ check. Density was not checked here, nor by the main configuration's drc item: t
 carries no density fill, which the chip's fill and density check supply (integration notes,
 section Checks not run).
 
+Timed skew run on run G's final netlist
+---------------------------------------
+
+``make eco-check-skew-sdf`` (``make check-skew-sdf`` at the default 2,100 crossings, three seeds
+at each corner, six runs side by side, on run G's ``final.odb`` with sign-off's extraction of it)
+ran from 08:59 to about 12:05 on 2026-12-23 (out of CI, ``record.txt``)::
+
+   Case: 2100 crossings, 2100 events, lane words 41740 42097 41897 41975, late lanes started 10 words early for drift
+   Register checks at the end: 0A=2100, 0B=0, 10=2100, 14=0, 11=2100, 15=0, 12=2100, 16=0, 13=2100, 17=0, 09=15
+
+   corner seed  result simulated  wall     lane ppm (slip words)
+   slow   1     PASS   1081.3 us  11058 s  +100 (4.18) +100 (4.22) -100 (4.20) +100 (4.21)
+   slow   2     PASS   1081.4 us  10933 s  +100 (4.18) -100 (4.22) -100 (4.20) -100 (4.21)
+   slow   3     PASS   1081.2 us  10670 s  +100 (4.18) +100 (4.22) -100 (4.20) -100 (4.21)
+   fast   1     PASS   1081.3 us  10855 s  +100 (4.18) +100 (4.22) -100 (4.20) +100 (4.21)
+   fast   2     PASS   1081.4 us  10781 s  +100 (4.18) -100 (4.22) -100 (4.20) -100 (4.21)
+   fast   3     PASS   1081.2 us  10928 s  +100 (4.18) +100 (4.22) -100 (4.20) -100 (4.21)
+
+   slow SDF: 151210 wire delays (119692 placed as assigns, 31518 under 1 ps left out), 85129 conditional IOPATHs left out, 16 SRAM bus IOPATHs merged, 9752 SRAM checks left out
+   slow SDF: 178757 timing checks, 208 removed on 62 synchronizer stages; Icarus evaluates none
+   fast SDF: 151210 wire delays (120333 placed as assigns, 30877 under 1 ps left out), 85129 conditional IOPATHs left out, 16 SRAM bus IOPATHs merged, 9760 SRAM checks left out
+
+   check-skew-sdf: 6 of 6 runs passed
+
+Every run received all 2,100 events with every event word as expected and read no drop and no
+lane error over the ring at the end, as release 1.0's runs on F5 did. The bench is release 1.0's
+(``tb/ilama_evb_tb.sv`` with the run's own patch for Icarus), whose ``skew`` test never writes
+8'h0C, so ``BUSY_RELEASE`` stays at 511 and ``busy`` behaves as in 1.0;
+the runs time release 1.1's netlist (its SDF has 851 more wire delays than F5's) but
+do not exercise the release threshold, which the patched bench's runs do in zero-delay RTL and
+sign-off's gate-level runs. As in release 1.0, Icarus evaluates no timing check, so the runs time
+delays only (``skew_sdf_checks`` in ``signoff/pending``).
+
 The own checks beside it: floorplan 11 of 11 (the lane strips alone, as the check now expects
 once the tree is built, and the chain table with chains 3 and 4 at 1,036 and 1,046 flops),
 clocks (core 2.136 ns insertion, 0.598 ns skew), Gray buses, the reset simulation, and the shift
@@ -496,20 +529,51 @@ bring core skew under 0.6 ns. The required time of the ``ring_out`` hold check r
 1.9 fF more load after rerouting); the difference is the 1.1 ps. The skew fix and the shift
 port budget thus pull against each other; the margin left is 7.1 ps.
 
-Not run or not finished
------------------------
+Clean clones F8 and F9
+----------------------
 
-* The timed skew run (``make eco-check-skew-sdf``: ``make check-skew-sdf`` at 2,100 crossings,
-  three seeds at each corner, with sign-off's extraction) has not run on run G's database. Each
-  run needs about three hours; run G's final database was written about 1.5 hours before this
-  landing. Run B's runs were lost at the last stop. Listed in ``signoff/pending``.
-* ``make signoff`` through both releases in a clean clone was not run at ``702745f``: the clone
-  F7 of ``3b76e98`` rebuilt release 1.0 (``make finish``, 82 minutes beside the trials; its
-  ``final.odb`` writes the same DEF as F5's, though the binary differs), was pulled to
-  ``5050775`` and ran ``make eco-finish``: its rounds gave run G's figures, and its final
-  database writes a DEF equal to run G's byte for byte (its GDS differs, as GDS files carry the
-  time of writing). No sign-off ran in the clone, for lack of time before this landing.
-* The incremental global route left no file with a control-character name in any trial, nor in
-  the last stage. The stage names its congestion report for both incremental calls, and looks
-  for new files in the working folder after every routing call. Release 1.0's ECO stage is
-  unchanged, so it still leaves that file (clone F7 has it again).
+``make signoff`` ran through both releases in two new clones with an empty ``build/``, side by
+side with the timed skew runs and the extra DRC rules (2026-12-23): F8 at ``5ccc060`` (release
+1.0's ECO stage as before) and F9 at ``8fd9f1c``, whose only change to an input of the flow is
+the congestion report name of release 1.0's ECO stage. Both ended with exit status 0, F8 after
+10,924 s and F9 after 10,959 s::
+
+   SIGNOFF PASS ilama_evb: 30 passed; not applicable: lock, frozen, levels, faults
+   SIGNOFF PASS ilama_evb_busy_release: 31 passed; not applicable: lock, levels, faults
+
+``lock`` is not applicable in a clone outside the workspace. Every own check passed beside each
+sign-off: floorplan 11 of 11, clocks, Gray buses, the reset simulation, and the shift
+simulation through 13 chains (9,872 flops in release 1.0, 9,885 in release 1.1). Release 1.0's
+figures and views were those recorded (``record`` 18 of 18 and ``rebuilt`` 14 of 14 passed in
+both configurations): setup +0.078118 ns, hold +0.008231 ns, 60.554 mW. Release 1.1's were run
+G's: setup +0.022298 ns, hold +0.007107 ns, 60.71 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clone
+     - Stage times, release 1.0 (s)
+     - Stage times, release 1.1 (s)
+     - Control-character file in the root
+   * - F8, ``5ccc060``
+     - place 460, tree 260, global route 619, route 2,065, ECO 1,972
+     - ECO rounds 2,395, last stage 915
+     - yes (written during release 1.0's ECO stage)
+   * - F9, ``8fd9f1c``
+     - place 480, tree 338, global route 726, route 2,172, ECO 1,924
+     - ECO rounds 2,312, last stage 1,011
+     - no
+
+In both clones, release 1.0's ``final.def`` has the sha256 of F6's (``35ab762f...``), which
+is the database of F5, and release 1.1's ``final.def`` that of run G (``642de77d...``); F9's release 1.1
+``final.odb`` has the sha256 of run G's (``c3435c81...``). Naming
+the report thus left release 1.0's database as it was. In F9 as well,
+``signoff run signoff/ilama_evb_busy_release.toml --release`` ended ``SIGNOFF PASS ilama_evb_busy_release: 31 passed``, and
+``make handoff`` built and checked the 20 views of each release and wrote both manifests
+(sign-off verdict PASS).
+
+Not run
+-------
+
+Nothing that the release asks for is left unrun. The timed skew runs time delays only, as
+release 1.0's do (``skew_sdf_checks`` in ``signoff/pending``).
