@@ -582,9 +582,10 @@ The checks below are not part of the sign-off run.
        macro pin only through the macro's LEF. The kit's KLayout antenna deck passes most nets
        whose driver is joined only through a higher metal. A stricter copy of that deck, with
        only a diode of more than 0.16 um2 exempting a gate, finds these in the GDS. It is not
-       part of sign-off. It was run by hand, outside the flow, on the GDS of run F3 (32
-       minutes, no marker in 31 categories, release record); it was not seen to fail on a bad
-       input.
+       part of sign-off. It was run by hand, outside the flow (``runs/probes/strict_antenna.sh``),
+       on the GDS of run F3 (32 minutes) and on the release 1.0 and 1.1 GDS of run F9 (13
+       minutes each), with no marker in 31 categories, and was seen to fail on a small bad
+       input (release record and ECO record of release 1.1).
    * - Capture in scan test
      - Timed in neither mode, because ``func`` holds ``test_mode`` low and ``shift`` holds
        ``scan_en`` high. The paths within a domain are those of the functional mode at a slower

@@ -572,6 +572,29 @@ the report thus left release 1.0's database as it was. In F9 as well,
 ``make handoff`` built and checked the 20 views of each release and wrote both manifests
 (sign-off verdict PASS).
 
+Stricter antenna deck on F9's GDS
+---------------------------------
+
+The ECO reroutes 928 nets, and rerouted long nets can break antenna rules that the router's own
+check and sign-off's antenna check (by the technology LEF's rules) do not see. The stricter copy
+of the kit's KLayout antenna deck (release record, section Stricter antenna deck), in which only a
+diffusion of more than 0.16 um2 joined at or below the metal being judged exempts a gate, ran
+by hand outside the flow and sign-off on 2026-12-23, through ``runs/probes/strict_antenna.sh``
+(which makes the run-time copy, checks that it differs from the kit's deck in its four edited
+lines, and counts the markers of each category)::
+
+   GDS                                         sha256        time   result
+   F9 release 1.1 final.gds (ilama_evb)        89c9a43a...   13 min 31 categories, 0 markers
+   F9 release 1.0 final.gds (ilama_evb)        a0ac7fac...   13 min 31 categories, 0 markers
+
+The release 1.1 run made its deck copy with the same ``sed`` edit, run directly rather than
+through the script; the deck text is the same. The deck was seen to fail on a bad input made by
+``runs/probes/antenna_bad_input.py``: two gates of 0.13 um2, each with 100 um2 of Metal2 on its
+net, one with no diffusion on the net and one with a 1 um2 n-diffusion joined only through
+Metal3. The stricter deck marked both (Ant.b on Metal2 to TopMetal2, 12 markers), while the
+kit's own deck marked only the first, since it counts the late diffusion as a protection
+diode for the whole net.
+
 Not run
 -------
 
