@@ -6,8 +6,17 @@ its budgets. Each fault that could be shown with a failing case was fixed in the
 requirement was eased. Rows 1 to 14 are the findings of the first review. Rows 15 to 20 are the
 findings of a second review of the revised event-building, alignment and decoding rules. Rows 21
 to 25 are the findings of a review of the release 1.1 plan, the busy release threshold made as an
-ECO on the release 1.0 database. The rules named in the fixes are those of the Interface
-document, section Event building.
+ECO on the release 1.0 database. Rows 26 to 28 are the findings of a review of the release 1.2
+plan, the 125 MHz speed grade. The rules named in the fixes are those of the Interface document,
+section Event building.
+
+The release 1.2 plan was reviewed against the requirements, the plan itself, the specification's
+limits for the grade and the implementation of releases 1.0 and 1.1. The grade's limits differ
+from release 1.0's only in the core period, its 3% setup uncertainty and the element goal. The
+throughput at a 23-bit mean, the output rate and the port budgets at 8.0 ns were recomputed and
+found sound. The SRAM read keeps about 0.3 ns of slack, since ``B_DOUT`` is valid 6.6 ns after the
+clock at the slow corner. The latency is counted in core cycles and does not depend on the period,
+and the crossing bounds and the shift mode are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -220,3 +229,36 @@ document, section Event building.
      - The plan and the Interface document state that a lane reset releases the elements of the
        fragment in progress and the flag follows the occupancy that remains.
      - ``flagevents`` run (lane reset mid-fragment leaving 200 and 201 elements)
+   * - 26
+     - Release 1.1's testbench fails every workload whose elements do not average exactly 24 bits,
+       and the case generator builds every window of 32 elements at exactly 768 bits. A 23-bit
+       case therefore fails the testbench, and release 1.1's case misses the grade's goal of
+       23 bits. The grade's design file cannot take a thirteenth run.
+     - Serious
+     - A grade patch of the testbench and generator makes the workload case state its bits per
+       32 elements, and the testbench checks the mean and every window against that figure. The
+       grade's ``workload`` run reads a 23-bit case (736 bits per 32 elements, from 22- and
+       24-bit elements), and the other eleven runs and cases are release 1.1's.
+     - The grade's ``workload`` run, and a run of its mean check on a bad input that fails
+   * - 27
+     - The synthesis script holds the ABC delay target (8,510 ps) and the SDC files the 8.51 ns
+       period, and the Makefile hashes both, with the floorplan script, into release 1.0's
+       stages. Editing them for the grade changes release 1.0's netlist and gate names. Release
+       1.1's ECO folds its patch onto release 1.0's gates by name (``busy`` on one ``or4``, for
+       example), so it would no longer apply, and release 1.0's views would fail sign-off's
+       rebuilt check.
+     - Serious
+     - The grade's delay target, SDC and floorplan changes live in files or variables of its own,
+       read only by its build. The grade's synthesis reads release 1.0's script and replaces only
+       the delay target. Release 1.0's final DEF keeps its sha256 (``35ab762f...``).
+     - ``make signoff`` from one clean clone, with SIGNOFF PASS for all three releases, and the
+       DEF's sha256 in the run record of release 1.2
+   * - 28
+     - The plan's starting point times release 1.0's database at 8.0 ns and so leaves out release
+       1.1's ``busy`` path (the second comparator and the ``over`` flag), which misses by about
+       0.38 ns at 8.0 ns.
+     - Minor
+     - ``busy`` and the ``over`` flags are named among the endpoints expected to fail, and the
+       grade's trial reports show them. Release 1.1's final database (run G) timed at 8.0 ns has
+       -0.41 ns on ``busy`` and +0.06 ns or more on the ``over`` flags.
+     - The grade's placed timing report

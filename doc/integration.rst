@@ -44,6 +44,48 @@ GDS, the netlists and the SPEF, beside release 1.0's. In release 1.1 the core cl
 0.598 ns (0.592 ns in release 1.0), and three dummy loads stand on the SRAM clock nets of lane 0
 and of lane 3's low SRAM. The notes below give release 1.0's figures.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 125 MHz speed grade of release 1.1 (the Specification, section Release 1.2,
+the 125 MHz speed grade). Its function, registers and ``busy`` are release 1.1's, and its top
+cell, ports, pin shapes, pin order and outline are those of releases 1.0 and 1.1, so either grade
+fits the same slot of the chip. At 125 MHz the block keeps up with four full lanes at a mean coded
+element of 23 bits (736 bits in every 32 elements), where releases 1.0 and 1.1 are built for
+24 bits (768 bits).
+
+The chip sees the differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - Release 1.2
+   * - ``core_clk``
+     - 117.5 MHz (8.51 ns)
+     - 125 MHz (8.0 ns), setup uncertainty 0.24 ns
+   * - ``scan_out[0]`` to ``[7]`` in ``func``
+     - Output 4.255 ns, half the core period
+     - Output 4.0 ns, half the core period
+   * - Timing models, constraints and parasitics
+     - ``views/`` and ``eco/busy_release/views/``
+     - The grade's own, in ``grade/fast/views/`` once the grade is built
+   * - Clock insertion delays, skew, scan chain lengths, static drop
+     - Given in these notes for release 1.0
+     - From the grade's own trees, placement and power
+
+Every other port budget keeps its value in nanoseconds, so the chip's share of each port path is
+unchanged. The abstract is unchanged as well, because the grade's sign-off configuration freezes
+the ports, pins, pin order and outline against release 1.0's final database, and the pin table at
+the end of these notes holds for the grade too.
+
+The grade has its own full implementation, so the timing figures of its views, and its insertion
+delays, skew, chain lengths and static drop, come from its final run. That run has not been made,
+and no such figure is given here. The figures will be recorded in the run record of release 1.2,
+and the grade is not signed off until then. As for release 1.1, the sections that follow give
+release 1.0's figures.
+
 Outline and pins
 ----------------
 

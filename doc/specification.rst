@@ -16,7 +16,8 @@ serial ring at 20 MHz. The block is implemented flat as ``ilama_evb`` in IHP SG1
 Cell count).
 
 Ports, formats, registers, resets and the event-building rules are specified in the Interface
-document. This document gives the implementation and its budgets.
+document. This document gives the implementation and its budgets. Release 1.2 runs the same
+function with a 125 MHz core clock (section Release 1.2, the 125 MHz speed grade).
 
 Clocks, modes and resets
 ------------------------
@@ -779,3 +780,191 @@ Targets measured by the project's own scripts
      - Random phases, +/-100 ppm, up to 20 crossings of skew, no elastic buffer overflow and no
        lost fragment
      - Testbench ``skew`` run
+
+Release 1.2, the 125 MHz speed grade
+------------------------------------
+
+Some chips run their links with a denser code. Each lane then carries more and shorter elements
+in the same 641.3 Mb/s, and the block must keep up with four full lanes at a smaller mean coded
+element. Release 1.2 is a second speed grade of release 1.1 for these chips. It has release 1.1's
+function, and its core clock runs at 125 MHz. It is a drop-in for release 1.1, with the same top
+cell ``ilama_evb``, ports, pin shapes, pin order and outline (a die of 2,685.12 x 1,678.32 um).
+The ports, formats, registers and resets of the Interface document apply to it unchanged.
+Releases 1.0 and 1.1 remain buildable, unchanged and signed off beside it.
+
+Clocks at 125 MHz
+~~~~~~~~~~~~~~~~~
+
+Only the core clock changes, and its setup uncertainty stays at 3% of the period. The lane, ring
+and test clocks are those of section Clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Mode
+   * - ``core_clk``
+     - ``core_clk``
+     - 125 MHz
+     - 8.0 ns
+     - 0.24 ns
+     - 0.05 ns
+     - func
+
+Throughput at 23 bits
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade's goal is four full lanes at a mean coded element of 23 bits. The decoder still takes
+four cycles an element. A 24-bit element at 117.5 MHz costs the decoder as much time per bit as a
+22.6-bit element at 125 MHz (24 x 117.5 / 125), so the 23-bit goal lies within what the faster
+clock gives, with 12% in hand against release 1.0's 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Lane rate
+     - 16 bits x 40.08 MHz
+     - 641.3 Mb/s
+   * - Element rate at a 23-bit mean
+     - 641.3 Mb/s / 23 bits
+     - 27.88 M elements/s
+   * - Decode rate
+     - 125 MHz / 4 fields
+     - 31.25 M elements/s, 12% in hand
+   * - Break-even element
+     - 641.3 Mb/s / 31.25 M/s
+     - 20.52 bits
+   * - Four lanes against the output
+     - 4 x 27.88 M elements/s
+     - 111.5 M words/s against 125 M words/s
+
+Buffer depth at 23 bits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivation is that of section Traffic bound and buffer depth, with the grade's figures. The
+grade's budget takes every 32 consecutive elements of a lane at 736 bits (32 x 23). Coded lengths
+are even, so a 23-bit mean is made of 22- and 24-bit elements. A window of 736 bits holds at most
+27 four-bit elements, because 28 would leave 624 bits to four elements of at most 132 bits. The
+other five elements then take 628 bits, for example four of 126 bits and one of 124. Each four-bit
+element takes four cycles (32.0 ns), in which the lane brings 20.52 bits, so it leaves 16.52 bits
+behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Worst backlog, 27 x 16.52 bits
+     - 446 bits, about 28 words
+   * - Buffering ahead of the decoder
+     - 32 words (512 bits), as in release 1.0
+   * - Margin
+     - 66 bits (about 4 words), and the 64-bit decoder window
+
+The window refill of up to two words per cycle is kept. The repeated worst window is 46 words,
+which arrive in 143.5 core cycles, and it is decoded in about 128.
+
+Output bandwidth at 125 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event has the words of section Output bandwidth. Each lane fragment of N elements at 23 bits
+has five overhead words and 23N/16 payload words (1.44N).
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Output, (7 + 4N) x 8.0 ns
+     - Lanes, (5 + 23N/16) x 24.95 ns
+   * - 0
+     - 56.0 ns
+     - 124.8 ns
+   * - 10
+     - 376.0 ns
+     - 483.4 ns
+   * - 100
+     - 3,256.0 ns
+     - 3,711.3 ns
+   * - large
+     - 32.0 ns per element
+     - 35.87 ns per element
+
+The output is faster for every N.
+
+Latency and timing at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency budget stays at 12 core cycles (96 ns at 8.0 ns). It is counted in cycles, and the
+grade keeps release 1.1's function cycle for cycle, so the pipeline of section Latency applies
+unchanged.
+
+The port budgets and crossing bounds keep their values in nanoseconds. The event outputs,
+``busy`` and ``evt_ready`` therefore lose the 0.51 ns by which the period is shorter, or 0.49 ns
+after the smaller uncertainty. At the slow corner the estimates of section Timing become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at 8.0 ns
+   * - Decode loop
+     - 4.3 ns, or 4.8 ns with 5% OCV and 0.24 ns uncertainty, of 8.0 ns.
+   * - SRAM read
+     - ``B_DOUT`` is valid 6.6 ns after the clock, which leaves about 0.3 ns of slack with OCV
+       and uncertainty.
+   * - ``evt_ready`` to output register and FIFO pop
+     - 8.0 - 4.3 - 0.24 = 3.46 ns for one gate level and the wire from the pin.
+   * - Event outputs and ``busy``
+     - 8.0 - 3.8 - 0.24 = 3.96 ns for clock-to-output and the wire to the pin.
+   * - Lane input hold, SRAM write hold, clock crossings
+     - As in section Timing.
+
+Every other target of section Targets measured by the project's own scripts holds as written:
+insertion delay and skew (2.7 ns and 0.6 ns on the core tree, 2.7 ns and 0.5 ns on each lane
+tree), the Gray bus bounds, static IR drop, routing layers, outline and starting utilization. The
+grade aims inside them, at a core clock skew of 0.5 ns or less and at least 25 ps of hold on
+every port in both modes at the fast corner.
+
+Implementation of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sources are release 1.0's RTL with release 1.1's patches, as make builds them for
+release 1.1, and the grade's own patches from ``grade/fast/`` applied on top in name order. Each
+RTL patch of the grade comes with the placed or routed timing report that calls for it. Every such
+patch keeps the decoder at one field per core cycle and the function cycle for cycle.
+
+The grade is implemented in full from synthesis at 8.0 ns in its own build folder
+(``build/ilama_evb_fast``). No file that a stage of release 1.0 or 1.1 reads is changed, because
+those stages hash their scripts and constraints, and release 1.1's ECO finds release 1.0's gates
+by name (Design review, row 27). Synthesis therefore reads release 1.0's script and replaces only
+the ABC delay target, 8,000 ps for 8,510 ps. The functional constraints are the grade's own
+(``grade/fast/ilama_evb_fast_func.sdc``), with the core clock at 8.0 ns and 0.24 ns of setup
+uncertainty. Shift mode uses release 1.0's shift constraints, which set no core period. The
+floorplan is release 1.0's (macro placement, regions, pins, power grid and scan plan), and it is
+changed only where the grade's paths call for it.
+
+The grade's sign-off configuration (``signoff/ilama_evb_fast.toml``) freezes the ports, pins, pin
+order and outline against release 1.0's final database. Its hand-off views are kept in
+``grade/fast/views/``, apart from those of releases 1.0 and 1.1. The grade's measured figures are
+recorded in the run record of release 1.2 as its runs are made.
+
+Verification of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's testbench is release 1.1's with one patch of the grade. The workload case states its
+bits per 32 elements, and the testbench checks the mean element and every window of 32 elements
+against that figure. In the grade's design file the ``workload`` run reads a 23-bit case (736 bits
+per 32 elements, from 22- and 24-bit elements) in place of release 1.1's. The other eleven runs and
+their cases are release 1.1's, and all twelve run with ``+period_ns=8.0``.
+
+The throughput target is 2,564 Mb/s on four lanes at a mean element of at most 23 bits, measured
+by the grade's ``workload`` run, and the latency target of 12 core cycles is measured by its
+``latency`` run.
