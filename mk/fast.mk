@@ -1,0 +1,104 @@
+# release 1.2: the 125 MHz speed grade of release 1.1, a full implementation in its own build folder
+
+FAST_NAME := ilama_evb_fast
+FAST_DIR := grade/fast
+FAST_BUILD := build/$(FAST_NAME)
+FAST_SOURCE := $(FAST_BUILD)/src
+FAST_STAMPS := $(FAST_BUILD)/stamps
+FAST_LOGS := $(FAST_BUILD)/logs
+FAST_REPORTS := $(FAST_BUILD)/reports
+FAST_CONFIG := signoff/$(FAST_NAME).toml
+FAST_PATCHES := $(sort $(wildcard $(FAST_DIR)/*.patch))
+FAST_RTL_FILES = $(patsubst rtl/%,$(FAST_SOURCE)/rtl/%,$(RTL_FILES))
+FAST_SDC_FUNC := $(FAST_DIR)/ilama_evb_fast_func.sdc
+FAST_SDC_SHIFT := $(SDC_SHIFT)
+FAST_CHAINS := $(FAST_REPORTS)/scan_chains.txt
+
+# The outline is release 1.0's: its floorplan is sized from the cell area of the 1.0 freeze
+# netlist, which the 1.0 floorplan stores in the database as netlist_cell_area_um2.
+FAST_CELL_AREA := 1000077.3216
+
+FAST_ENV = BUILD_DIR=$(FAST_BUILD) LOG_DIR=$(FAST_LOGS) REPORT_DIR=$(FAST_REPORTS) \
+  SYNTH_NETLIST=$(FAST_BUILD)/synth.v SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) \
+  SCAN_CHAIN_FILE=$(FAST_CHAINS) CELL_AREA_UM2=$(FAST_CELL_AREA)
+
+.PHONY: fast-source fast-synth fast-floorplan fast-pdn fast-place fast-place-repair fast-check-floorplan fast-early
+
+define fast_stamp
+	@mkdir -p $(FAST_STAMPS)
+	@{ sha256sum $(1); $(if $(2),echo "$(2)";) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define fast_timed
+	@mkdir -p $(FAST_LOGS) $(FAST_REPORTS)
+	@start=$$(date +%s); \
+	$(2) 2>&1 | tee $(FAST_LOGS)/$(1).log; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FAST_LOGS)/times.txt
+endef
+
+# release 1.1's patched copy, with the grade's own patches on top
+fast-source: $(FAST_STAMPS)/source.sha256
+
+$(FAST_STAMPS)/source.sha256: eco-source force
+	@mkdir -p $(FAST_STAMPS)
+	@sha256sum $(ECO_STAMPS)/source.sha256 $(ECO_REFERENCE) $(FAST_PATCHES) > $@.new
+	@if cmp -s $@.new $@ && [ -d $(FAST_SOURCE) ]; then rm $@.new; else \
+	  rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE) && \
+	  cp -r $(ECO_SOURCE)/. $(FAST_SOURCE)/ && \
+	  for patch in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SOURCE) < $$patch; done && \
+	  mv $@.new $@ && echo "fast: $(FAST_SOURCE) patched with $(notdir $(FAST_PATCHES))"; fi
+
+# synthesis at the grade's period
+fast-synth: $(FAST_BUILD)/synth.v
+
+$(FAST_STAMPS)/synth.sha256: $(FAST_STAMPS)/source.sha256 force
+	$(call fast_stamp,$(FAST_STAMPS)/source.sha256 $(FAST_DIR)/synth.tcl flow/synth.tcl flow/register_names.py)
+
+$(FAST_BUILD)/synth.v: $(FAST_STAMPS)/synth.sha256
+	@mkdir -p $(FAST_LOGS)
+	$(FAST_ENV) RTL_FILES="$(FAST_RTL_FILES)" yosys -c $(FAST_DIR)/synth.tcl > $(FAST_LOGS)/1_synth.log 2>&1 \
+	  || { tail -n 30 $(FAST_LOGS)/1_synth.log; exit 1; }
+	@grep -E "Chip area|cells$$" $(FAST_BUILD)/synth_stat.txt | tail -n 2
+
+# floorplan, power grid and placement: release 1.0's scripts with the grade's constraints
+FAST_SETUP_INPUTS := flow/setup.tcl $(FAST_SDC_FUNC) $(FAST_SDC_SHIFT)
+
+fast-floorplan: $(FAST_BUILD)/2_floorplan.odb
+
+$(FAST_STAMPS)/floorplan.sha256: $(FAST_BUILD)/synth.v force
+	$(call fast_stamp,$(FAST_BUILD)/synth.v $(FAST_SETUP_INPUTS) flow/floorplan.tcl flow/scan_replace.tcl,$(FAST_CELL_AREA))
+
+$(FAST_BUILD)/2_floorplan.odb: $(FAST_STAMPS)/floorplan.sha256
+	$(call fast_timed,2_floorplan,$(FAST_ENV) OUT_DB=$@ $(OPENROAD) flow/floorplan.tcl)
+
+fast-pdn: $(FAST_BUILD)/3_pdn.odb
+
+$(FAST_STAMPS)/pdn.sha256: $(FAST_BUILD)/2_floorplan.odb force
+	$(call fast_stamp,$(FAST_BUILD)/2_floorplan.odb $(FAST_SETUP_INPUTS) flow/pdn.tcl)
+
+$(FAST_BUILD)/3_pdn.odb: $(FAST_STAMPS)/pdn.sha256
+	$(call fast_timed,3_pdn,$(FAST_ENV) IN_DB=$(FAST_BUILD)/2_floorplan.odb OUT_DB=$@ $(OPENROAD) flow/pdn.tcl)
+
+fast-place: $(FAST_BUILD)/4_place.odb
+
+$(FAST_STAMPS)/place.sha256: $(FAST_BUILD)/3_pdn.odb force
+	$(call fast_stamp,$(FAST_BUILD)/3_pdn.odb $(FAST_SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/4_place.odb: $(FAST_STAMPS)/place.sha256
+	$(call fast_timed,4_place,$(FAST_ENV) IN_DB=$(FAST_BUILD)/3_pdn.odb OUT_DB=$@ $(OPENROAD) flow/place.tcl)
+
+fast-check-floorplan: $(FAST_BUILD)/4_place.odb
+	$(call fast_timed,check_floorplan,$(FAST_ENV) IN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl)
+
+fast-early: $(FAST_BUILD)/4_place.odb
+	signoff run $(FAST_CONFIG) --early $< --out build/signoff_fast_early
+
+# setup repair on the placed design, before the clock trees
+fast-place-repair: $(FAST_BUILD)/4_place_repair.odb
+
+$(FAST_STAMPS)/place_repair.sha256: $(FAST_BUILD)/4_place.odb force
+	$(call fast_stamp,$(FAST_BUILD)/4_place.odb $(FAST_SETUP_INPUTS) $(FAST_DIR)/place_repair.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/4_place_repair.odb: $(FAST_STAMPS)/place_repair.sha256
+	$(call fast_timed,4_place_repair,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/place_repair.tcl)
