@@ -29,8 +29,8 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP_INPUTS) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/lane_groups.tcl
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
-        ci ci-function ci-function-eco ci-layout \
-        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff signoff-run clean force
+        ci ci-function ci-function-eco ci-function-fast ci-layout \
+        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff signoff-releases signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage is redone on new content and never on a new file date.
@@ -110,7 +110,7 @@ ci-flow: synth floorplan pdn place check-floorplan
 
 # continuous integration: function checks of both releases beside the flow through placement
 ci:
-	$(MAKE) -j 3 ci-function ci-function-eco ci-layout
+	$(MAKE) -j 4 ci-function ci-function-eco ci-function-fast ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function
@@ -121,6 +121,13 @@ ci-function-eco: eco-source eco-synth
 	  --out build/signoff_ci_eco
 	signoff run signoff/ilama_evb_busy_release.toml --early build/ilama_evb_busy_release/synth.v \
 	  --out build/signoff_ci_eco_early
+
+# release 1.2 from its patched copy, and its constraints on its synthesized netlist
+ci-function-fast: fast-source fast-synth
+	signoff run signoff/ilama_evb_fast.toml --only lock,design,bench,coverage,mutants -j 4 \
+	  --out build/signoff_ci_fast
+	signoff run signoff/ilama_evb_fast.toml --early build/ilama_evb_fast/synth.v \
+	  --out build/signoff_ci_fast_early
 
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out build/signoff_ci_early
@@ -198,7 +205,12 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The hand-off views are built first, so that sign-off compares them with the committed ones.
 # Release 1.0 is signed off first, then release 1.1 from its ECO on 1.0's database.
-signoff: finish
+# Release 1.2, the speed grade, is built and signed off beside them, from its own synthesis.
+signoff:
+	$(MAKE) --no-print-directory -j 2 finish fast-finish
+	$(MAKE) --no-print-directory -k -j 2 signoff-releases signoff-fast
+
+signoff-releases: finish
 	$(MAKE) --no-print-directory handoff-build
 	$(MAKE) --no-print-directory -k -j 6 $(OWN_CHECKS) signoff-run
 	$(MAKE) --no-print-directory signoff-busy-release

@@ -88,7 +88,7 @@ $(FAST_STAMPS)/place.sha256: $(FAST_BUILD)/3_pdn.odb force
 $(FAST_BUILD)/4_place.odb: $(FAST_STAMPS)/place.sha256
 	$(call fast_timed,4_place,$(FAST_ENV) IN_DB=$(FAST_BUILD)/3_pdn.odb OUT_DB=$@ $(OPENROAD) flow/place.tcl)
 
-fast-check-floorplan: $(FAST_BUILD)/4_place.odb
+fast-check-floorplan: $(FAST_BUILD)/4_place_repair.odb
 	$(call fast_timed,check_floorplan,$(FAST_ENV) IN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl)
 
 fast-early: $(FAST_BUILD)/4_place.odb
@@ -102,3 +102,97 @@ $(FAST_STAMPS)/place_repair.sha256: $(FAST_BUILD)/4_place.odb force
 
 $(FAST_BUILD)/4_place_repair.odb: $(FAST_STAMPS)/place_repair.sha256
 	$(call fast_timed,4_place_repair,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/place_repair.tcl)
+
+# clock trees, routing, repair rounds and fill: release 1.0's scripts with the grade's constraints
+.PHONY: fast-cts fast-grt fast-route fast-eco fast-finish
+
+fast-cts: $(FAST_BUILD)/5_cts.odb
+
+$(FAST_STAMPS)/cts.sha256: $(FAST_BUILD)/4_place_repair.odb force
+	$(call fast_stamp,$(FAST_BUILD)/4_place_repair.odb $(FAST_SETUP_INPUTS) flow/cts.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/5_cts.odb: $(FAST_STAMPS)/cts.sha256
+	$(call fast_timed,5_cts,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place_repair.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
+
+fast-grt: $(FAST_BUILD)/6_grt.odb
+
+$(FAST_STAMPS)/grt.sha256: $(FAST_BUILD)/5_cts.odb force
+	$(call fast_stamp,$(FAST_BUILD)/5_cts.odb $(FAST_SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/6_grt.odb: $(FAST_STAMPS)/grt.sha256
+	$(call fast_timed,6_grt,$(FAST_ENV) IN_DB=$(FAST_BUILD)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+
+fast-route: $(FAST_BUILD)/6_route.odb
+
+$(FAST_STAMPS)/route.sha256: $(FAST_BUILD)/6_grt.odb force
+	$(call fast_stamp,$(FAST_BUILD)/6_grt.odb $(FAST_SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/6_route.odb: $(FAST_STAMPS)/route.sha256
+	$(call fast_timed,6_route,$(FAST_ENV) IN_DB=$(FAST_BUILD)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
+
+fast-eco: $(FAST_BUILD)/7_eco.odb
+
+$(FAST_STAMPS)/eco.sha256: $(FAST_BUILD)/6_route.odb force
+	$(call fast_stamp,$(FAST_BUILD)/6_route.odb $(FAST_REPORTS)/6_route_drc.rpt $(FAST_SETUP_INPUTS) flow/eco.tcl \
+	  flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py flow/shift_removal.tcl)
+
+$(FAST_BUILD)/7_eco.odb: $(FAST_STAMPS)/eco.sha256
+	$(call fast_timed,7_eco,$(FAST_ENV) IN_DB=$(FAST_BUILD)/6_route.odb OUT_DB=$@ $(OPENROAD) flow/eco.tcl)
+
+fast-finish: $(FAST_BUILD)/final.odb
+
+$(FAST_STAMPS)/finish.sha256: $(FAST_BUILD)/7_eco.odb force
+	$(call fast_stamp,$(FAST_BUILD)/7_eco.odb $(FAST_SETUP_INPUTS) flow/finish.tcl)
+
+$(FAST_BUILD)/final.odb: $(FAST_STAMPS)/finish.sha256
+	$(call fast_timed,8_finish,$(FAST_ENV) IN_DB=$(FAST_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
+
+# the project's own checks on the grade's database
+.PHONY: fast-check-clocks fast-check-gray fast-check-reset fast-check-shift fast-picture fast-picture-placed
+
+fast-check-clocks: $(FAST_BUILD)/final.odb
+	$(call fast_timed,check_clocks,$(FAST_ENV) IN_DB=$< $(OPENROAD) scripts/check_clocks.tcl)
+
+fast-check-gray: $(FAST_BUILD)/final.odb
+	$(call fast_timed,check_gray,$(FAST_ENV) IN_DB=$< $(OPENROAD) scripts/check_gray.tcl)
+
+fast-check-reset: $(FAST_BUILD)/synth.v scripts/reset_sim/run.py scripts/reset_sim/reset_tb.sv
+	$(call fast_timed,check_reset,python3 scripts/reset_sim/run.py $< --work $(FAST_BUILD)/reset_sim)
+
+fast-check-shift: $(FAST_BUILD)/final.odb scripts/shift_sim/run.py scripts/shift_sim/shift_tb.sv
+	$(call fast_timed,check_shift,$(FAST_ENV) python3 scripts/shift_sim/run.py $< --chains $(FAST_CHAINS) \
+	  --work $(FAST_BUILD)/shift_sim)
+
+fast-picture-placed: $(FAST_BUILD)/4_place_repair.odb
+	IN_DB=$< PICTURE=$(FAST_REPORTS)/layout.png openroad -python -exit scripts/layout_picture.py
+
+fast-picture: $(FAST_BUILD)/final.odb
+	$${PYTHON_EXE:-python3} scripts/routed_picture.py $(FAST_BUILD)/final.gds $(FAST_REPORTS)/routed.png
+
+# hand-off views of the grade, apart from those of releases 1.0 and 1.1
+FAST_HANDOFF = $(MAKE) --no-print-directory -f mk/handoff.mk BUILD_DIR=$(FAST_BUILD) SDC_FUNC=$(FAST_SDC_FUNC) \
+  SDC_SHIFT=$(FAST_SDC_SHIFT) HANDOFF_SIGNOFF=build/signoff/$(FAST_NAME) HANDOFF_COMMITTED=$(FAST_DIR)/views
+
+.PHONY: fast-handoff fast-handoff-build fast-handoff-views signoff-fast fast-signoff-run
+
+fast-handoff-build: fast-finish
+	$(FAST_HANDOFF) handoff-build
+
+fast-handoff: fast-finish
+	$(FAST_HANDOFF) handoff
+
+fast-handoff-views: fast-finish
+	$(FAST_HANDOFF) handoff-views
+
+handoff: fast-handoff
+
+# Sign-off of the grade: its database, its views, the own checks and the command. The frozen
+# check reads release 1.0's final database, which make signoff builds beside the grade.
+FAST_OWN_CHECKS := fast-check-floorplan fast-check-clocks fast-check-gray fast-check-reset fast-check-shift
+
+signoff-fast: fast-finish fast-source
+	$(MAKE) --no-print-directory fast-handoff-build
+	$(MAKE) --no-print-directory -k -j 6 $(FAST_OWN_CHECKS) fast-signoff-run
+
+fast-signoff-run: $(FAST_BUILD)/final.odb
+	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_FLAGS)
