@@ -237,8 +237,8 @@ and the crossing bounds and the shift mode are unchanged.
      - Serious
      - A grade patch of the testbench and generator makes the workload case state its bits per
        32 elements, and the testbench checks the mean and every window against that figure. The
-       grade's ``workload`` run reads a 23-bit case (736 bits per 32 elements, from 22- and
-       24-bit elements), and the other eleven runs and cases are release 1.1's.
+       grade's ``workload`` run reads a 23-bit case (736 bits per 32 elements, starting from 22-
+       and 24-bit elements in turn), and the other eleven runs and cases are release 1.1's.
      - The grade's ``workload`` run, and a run of its mean check on a bad input that fails
    * - 27
      - The synthesis script holds the ABC delay target (8,510 ps) and the SDC files the 8.51 ns

@@ -851,7 +851,7 @@ Buffer depth at 23 bits
 
 The derivation is that of section Traffic bound and buffer depth, with the grade's figures. The
 grade's budget takes every 32 consecutive elements of a lane at 736 bits (32 x 23). Coded lengths
-are even, so a 23-bit mean is made of 22- and 24-bit elements. A window of 736 bits holds at most
+are even, so a 23-bit mean needs elements of different lengths. A window of 736 bits holds at most
 27 four-bit elements, because 28 would leave 624 bits to four elements of at most 132 bits. The
 other five elements then take 628 bits, for example four of 126 bits and one of 124. Each four-bit
 element takes four cycles (32.0 ns), in which the lane brings 20.52 bits, so it leaves 16.52 bits
@@ -962,7 +962,8 @@ Verification of the grade
 The grade's testbench is release 1.1's with one patch of the grade. The workload case states its
 bits per 32 elements, and the testbench checks the mean element and every window of 32 elements
 against that figure. In the grade's design file the ``workload`` run reads a 23-bit case (736 bits
-per 32 elements, from 22- and 24-bit elements) in place of release 1.1's. The other eleven runs and
+per 32 elements) in place of release 1.1's. Its elements start as 22- and 24-bit elements in turn,
+and bits are then moved between them as in release 1.1's case, so they take 4 to 76 bits. The other eleven runs and
 their cases are release 1.1's, and all twelve run with ``+period_ns=8.0``.
 
 The throughput target is 2,564 Mb/s on four lanes at a mean element of at most 23 bits, measured
