@@ -104,7 +104,7 @@ $(FAST_BUILD)/4_place_repair.odb: $(FAST_STAMPS)/place_repair.sha256
 	$(call fast_timed,4_place_repair,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/place_repair.tcl)
 
 # clock trees, routing, repair rounds and fill: release 1.0's scripts with the grade's constraints
-.PHONY: fast-cts fast-grt fast-route fast-eco fast-finish
+.PHONY: fast-cts fast-skew fast-grt fast-route fast-eco fast-finish
 
 fast-cts: $(FAST_BUILD)/5_cts.odb
 
@@ -114,13 +114,22 @@ $(FAST_STAMPS)/cts.sha256: $(FAST_BUILD)/4_place_repair.odb force
 $(FAST_BUILD)/5_cts.odb: $(FAST_STAMPS)/cts.sha256
 	$(call fast_timed,5_cts,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place_repair.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
 
+# the core tree's early branches delayed toward its latest sinks
+fast-skew: $(FAST_BUILD)/5_1_skew.odb
+
+$(FAST_STAMPS)/skew.sha256: $(FAST_BUILD)/5_cts.odb force
+	$(call fast_stamp,$(FAST_BUILD)/5_cts.odb $(FAST_SETUP_INPUTS) $(FAST_DIR)/clock_skew.tcl flow/lane_groups.tcl)
+
+$(FAST_BUILD)/5_1_skew.odb: $(FAST_STAMPS)/skew.sha256
+	$(call fast_timed,5_1_skew,$(FAST_ENV) IN_DB=$(FAST_BUILD)/5_cts.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/clock_skew.tcl)
+
 fast-grt: $(FAST_BUILD)/6_grt.odb
 
-$(FAST_STAMPS)/grt.sha256: $(FAST_BUILD)/5_cts.odb force
-	$(call fast_stamp,$(FAST_BUILD)/5_cts.odb $(FAST_SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl)
+$(FAST_STAMPS)/grt.sha256: $(FAST_BUILD)/5_1_skew.odb force
+	$(call fast_stamp,$(FAST_BUILD)/5_1_skew.odb $(FAST_SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl)
 
 $(FAST_BUILD)/6_grt.odb: $(FAST_STAMPS)/grt.sha256
-	$(call fast_timed,6_grt,$(FAST_ENV) IN_DB=$(FAST_BUILD)/5_cts.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+	$(call fast_timed,6_grt,$(FAST_ENV) IN_DB=$(FAST_BUILD)/5_1_skew.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 
 fast-route: $(FAST_BUILD)/6_route.odb
 
