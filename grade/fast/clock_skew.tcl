@@ -129,6 +129,7 @@ proc delay_branches {net latest limit step} {
 }
 
 set inserted 0
+set port_delays 0
 set root [[$block findBTerm core_clk] getNet]
 for {set pass 1} {$pass <= $passes} {incr pass} {
   estimate_parasitics -placement
@@ -158,6 +159,35 @@ estimate_parasitics -placement
 set times [lsort -real [dict values [sink_arrivals]]]
 puts [format "clock skew: %d buffers, core sinks from %.3f to %.3f ns, spread %.3f ns" $inserted \
   [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+
+# port hold in shift
+# In shift the port budgets count from the test clock's mean arrival, which the core tree sets.
+# Release 1.1 left 7 ps of hold at ring_out, driven from the short ring tree, and 28 ps from
+# scan_in[5] into a late core flop, at the fast corner. Each gets a delay cell at its buffer,
+# which costs nothing against their budgets of 20 ns in shift and 25 ns on the ring clock.
+set hold_ports [list ring_out]
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend hold_ports "scan_in\[$chain\]"
+}
+foreach port $hold_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set net [[$buffer findITerm X] getNet]
+  } else {
+    set buffer [[$net getFirstOutput] getInst]
+  }
+  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "clock skew: $port has no port buffer"
+  }
+  lassign [$buffer getLocation] x y
+  set name "port_hold_delay_[incr port_delays]"
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [$net getName] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+puts "clock skew: [llength $hold_ports] port delay cells for shift hold"
 
 # Hold is repaired again on the balanced tree, with the margin of the tree stage.
 set hold_margin 0.08
