@@ -8,7 +8,8 @@ FAST_STAMPS := $(FAST_BUILD)/stamps
 FAST_LOGS := $(FAST_BUILD)/logs
 FAST_REPORTS := $(FAST_BUILD)/reports
 FAST_CONFIG := signoff/$(FAST_NAME).toml
-FAST_PATCHES := $(sort $(wildcard $(FAST_DIR)/*.patch))
+# the grade's patches, applied in this order
+FAST_PATCHES := $(addprefix $(FAST_DIR)/,bench.patch cases.patch model.patch)
 FAST_RTL_FILES = $(patsubst rtl/%,$(FAST_SOURCE)/rtl/%,$(RTL_FILES))
 FAST_SDC_FUNC := $(FAST_DIR)/ilama_evb_fast_func.sdc
 FAST_SDC_SHIFT := $(SDC_SHIFT)
@@ -104,7 +105,7 @@ $(FAST_BUILD)/4_place_repair.odb: $(FAST_STAMPS)/place_repair.sha256
 	$(call fast_timed,4_place_repair,$(FAST_ENV) IN_DB=$(FAST_BUILD)/4_place.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/place_repair.tcl)
 
 # clock trees, routing, repair rounds and fill: release 1.0's scripts with the grade's constraints
-.PHONY: fast-cts fast-skew fast-grt fast-route fast-eco fast-finish
+.PHONY: fast-cts fast-skew fast-grt fast-route fast-eco fast-eco-fix fast-finish
 
 fast-cts: $(FAST_BUILD)/5_cts.odb
 
@@ -148,13 +149,23 @@ $(FAST_STAMPS)/eco.sha256: $(FAST_BUILD)/6_route.odb force
 $(FAST_BUILD)/7_eco.odb: $(FAST_STAMPS)/eco.sha256
 	$(call fast_timed,7_eco,$(FAST_ENV) IN_DB=$(FAST_BUILD)/6_route.odb OUT_DB=$@ $(OPENROAD) flow/eco.tcl)
 
+# buffers after the slow drives of the last failing paths, routed in place
+fast-eco-fix: $(FAST_BUILD)/7_eco_fix.odb
+
+$(FAST_STAMPS)/eco_fix.sha256: $(FAST_BUILD)/7_eco.odb force
+	$(call fast_stamp,$(FAST_BUILD)/7_eco.odb $(FAST_BUILD)/7_eco_slow.spef $(FAST_BUILD)/7_eco_fast.spef \
+	  $(FAST_SETUP_INPUTS) $(FAST_DIR)/eco_fix.tcl flow/lane_groups.tcl flow/extract.tcl)
+
+$(FAST_BUILD)/7_eco_fix.odb: $(FAST_STAMPS)/eco_fix.sha256
+	$(call fast_timed,7_eco_fix,$(FAST_ENV) IN_DB=$(FAST_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/eco_fix.tcl)
+
 fast-finish: $(FAST_BUILD)/final.odb
 
-$(FAST_STAMPS)/finish.sha256: $(FAST_BUILD)/7_eco.odb force
-	$(call fast_stamp,$(FAST_BUILD)/7_eco.odb $(FAST_SETUP_INPUTS) flow/finish.tcl)
+$(FAST_STAMPS)/finish.sha256: $(FAST_BUILD)/7_eco_fix.odb force
+	$(call fast_stamp,$(FAST_BUILD)/7_eco_fix.odb $(FAST_SETUP_INPUTS) flow/finish.tcl)
 
 $(FAST_BUILD)/final.odb: $(FAST_STAMPS)/finish.sha256
-	$(call fast_timed,8_finish,$(FAST_ENV) IN_DB=$(FAST_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
+	$(call fast_timed,8_finish,$(FAST_ENV) IN_DB=$(FAST_BUILD)/7_eco_fix.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
 
 # the project's own checks on the grade's database
 .PHONY: fast-check-clocks fast-check-gray fast-check-reset fast-check-shift fast-picture fast-picture-placed
