@@ -70,21 +70,23 @@ The chip sees the differences below.
      - Output 4.0 ns, half the core period
    * - Timing models, constraints and parasitics
      - ``views/`` and ``eco/busy_release/views/``
-     - The grade's own, in ``grade/fast/views/`` once the grade is built
+     - The grade's own, in ``grade/fast/views/``
    * - Clock insertion delays, skew, scan chain lengths, static drop
      - Given in these notes for release 1.0
      - From the grade's own trees, placement and power
 
 Every other port budget keeps its value in nanoseconds, so the chip's share of each port path is
-unchanged. The abstract is unchanged as well, because the grade's sign-off configuration freezes
-the ports, pins, pin order and outline against release 1.0's final database, and the pin table at
-the end of these notes holds for the grade too.
+unchanged. The pins of the abstract are unchanged, because the grade's sign-off configuration
+freezes the ports, pins, pin order and outline against release 1.0's final database, and the pin
+table at the end of these notes holds for the grade too. The grade's LEF, built from run H7,
+differs from release 1.0's in one respect: its obstruction on Metal1 to TopMetal1 starts at
+x = 20.975 um instead of 30.095 um, since a wire of the grade runs in the west margin of the die.
 
 The grade has its own full implementation, so the timing figures of its views, and its insertion
-delays, skew, chain lengths and static drop, come from its final run. That run has not been made,
-and no such figure is given here. The figures will be recorded in the run record of release 1.2,
-and the grade is not signed off until then. As for release 1.1, the sections that follow give
-release 1.0's figures.
+delays, skew, chain lengths and static drop, come from its own runs, recorded in the run record
+of release 1.2. The grade is not signed off yet, and its views in ``grade/fast/views/`` are those
+of run H7, which misses the core clock skew limit. As for release 1.1, the sections that follow
+give release 1.0's figures.
 
 Outline and pins
 ----------------

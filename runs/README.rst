@@ -409,6 +409,83 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 55,708
      - 1.195
+   * - H1
+     - ``c89cbe7`` (11)
+     - grade, placement without setup repair
+     - -5.467
+     - -877.42
+     - -0.554
+     -
+     -
+     -
+     - 45,730
+     - 1.033
+   * - H2
+     - before ``c89cbe7`` (11)
+     - grade, placed repair, one round
+     - -0.516
+     - -3.216
+     -
+     -
+     -
+     -
+     -
+     - 1.059
+   * - H3
+     - ``c89cbe7`` (11)
+     - grade, placed repair, chains removed, three rounds
+     - -0.023
+     - -0.039
+     -
+     -
+     -
+     -
+     -
+     - 1.058
+   * - H4
+     - probe (11)
+     - grade, other ABC mapping, placement
+     - -5.513
+     - -1374.39
+     -
+     -
+     -
+     -
+     - 57,604
+     -
+   * - H5
+     - ``0699659`` (11)
+     - grade, clock tree, global route
+     - -0.078
+     -
+     - +0.051 (fast)
+     - 0.551 (tree)
+     -
+     -
+     -
+     -
+   * - H6
+     - ``79038af`` (11)
+     - grade, tree balanced, routed, ECO by hand
+     - -0.015
+     - -0.015
+     - +0.046 (fast)
+     - 0.415 (tree)
+     -
+     - 0
+     -
+     - 1.208
+   * - H7
+     - ``ceb1e4c`` (11)
+     - grade, ``make fast-finish``, own checks
+     - +0.054
+     - 0.000
+     - +0.050 (fast)
+     - 0.797
+     -
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -442,6 +519,13 @@ its last round (G: after the last stage, ``eco/busy_release/eco_fix.tcl``).
 (10) Release 1.1's sign-off figures; release 1.0's in the same run equal F6's. Recorded in
 ``busy_release_eco.rst``, section Clean clones F8 and F9.
 
+(11) Release 1.2, the 125 MHz speed grade, in ``build/ilama_evb_fast``, recorded in
+``speed_grade.rst``: WNS and TNS at 8.0 ns. H2 with the working-tree placed repair before chain
+removal, H4 with a synthesis script outside the repository, H6's ECO and last stage run by hand
+on a copy of its routed database. H7's WNS and hold are the ECO stage's after its second round,
+its skew the own clock check's on the final database. H5 and H6 place skew with placement
+parasitics.
+
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
@@ -462,3 +546,4 @@ Records
    closure
    release
    busy_release_eco
+   speed_grade

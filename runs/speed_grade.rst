@@ -1,0 +1,320 @@
+Release 1.2, the 125 MHz speed grade
+====================================
+
+Release 1.2 is release 1.1's function with the core clock at 8.0 ns, built in full from its own
+synthesis (Specification, section Release 1.2, the 125 MHz speed grade). ``make fast-finish``
+applies ``grade/fast/*.patch`` to a copy of release 1.1's patched sources in
+``build/ilama_evb_fast/src`` and runs release 1.0's flow scripts on it with the grade's
+constraints (``grade/fast/ilama_evb_fast_func.sdc``) and outline, plus three stages of the grade's
+own: the synthesis delay target (``grade/fast/synth.tcl``), a setup repair of the placed design
+(``grade/fast/place_repair.tcl``) and a balance of the core tree with the shift port delays
+(``grade/fast/clock_skew.tcl``). Every run below was made in ``build/ilama_evb_fast`` with four
+threads a stage up to the tree and eight from global routing on, beside other runs.
+
+Trial at placement (H1 to H4)
+-----------------------------
+
+Synthesis with the delay target at 8000 ps gives release 1.1's netlist cell for cell (45,730 cells,
+2,064,929 um2 with the macros): the target changes nothing in ABC's mapping here. The floorplan is
+release 1.0's, sized from release 1.0's freeze netlist (1,000,077 um2 of cells), so the die is
+2685.12 x 1678.32 um again. The grade's cells after scan take 1,003,332 um2, 52.0% of the core.
+
+H1 is release 1.0's placement stage, which repairs no setup. With ideal clocks at the slow corner
+it misses by 5.47 ns, against 4.47 ns for release 1.0 at 8.51 ns (run P5), on the same word FIFO
+``count`` paths from the decoders' ``window`` registers, which run through chains of ``buf_1``
+fanout buffers before any repair::
+
+   worst slack max -5.467
+   tns max -877.420
+   g_lane[1].u_word_fifo.count[4]/D (sg13g2_sdfrbpq_2)    7.395   12.863   -5.467 (VIOLATED)
+
+H2 adds one round of ``repair_design`` and ``repair_timing -setup`` on the placed design. The
+repair ended at -0.034 ns, and the legalized design read -0.516 ns. The two worst paths had
+different causes. The builder's trailer word count starts at lane 0's ``head_count`` flop, 700 um
+west of the builder, whose Q took 0.75 ns into 0.105 pF before the four-lane sum began. The word
+FIFO ``count[4]`` path of lane 0 held 22 ``rebuffer`` cells in series (2.2 ns) between two gates
+of the decode loop, strung by setup repair itself::
+
+   u_event_builder.trailer_word[27]/D (sg13g2_sdfrbpq_1)    7.369    7.885   -0.516 (VIOLATED)
+   g_lane[0].u_word_fifo.count[4]/D (sg13g2_sdfrbpq_2)    7.401    7.782   -0.381 (VIOLATED)
+      1    0.003    0.033    0.103    4.040 v rebuffer15887/X (sg13g2_buf_1)
+
+H3 takes every chain of four or more ``rebuffer`` cells out after each repair round and repairs
+twice more on the legalized design (44 cells in the first round, 4 in the second). Placed timing
+is then within 0.4 ns of the period, as the plan asks before the tree is built::
+
+   worst slack max -0.023
+   tns max -0.039
+   u_event_builder.trailer_word[28]/D (sg13g2_sdfrbpq_1)    7.385    7.408   -0.023 (VIOLATED)
+   g_lane[2].u_word_fifo.count[4]/D (sg13g2_sdfrbpq_1)    7.407    7.408   -0.001 (VIOLATED)
+
+H4 tried another ABC mapping for faster logic (``dch`` and ``map -B 0.9``, the sequence of the
+flow scripts' area script). With buffering and sizing in ABC it gave 114,054 cells and 2.67 mm2,
+which the frozen outline cannot take. Without them it gave 57,604 cells and 2,097,183 um2, and
+the unrepaired placement read -5.513 ns and -1,374 ns of TNS, worse than H1. Its placed repair
+stopped in OpenROAD (an abort in ``UnbufferMove::canRemoveBuffer`` under ``remove_buffers``). The
+mapping was not taken further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Endpoints failing
+     - Cell area with macros (um2)
+   * - H1
+     - placement, no setup repair
+     - -5.467
+     - -877.42
+     - 467
+     - 2,238,007
+   * - H2
+     - placement, one repair round
+     - -0.516
+     - -3.216
+     - 31
+     - 2,263,746
+   * - H3
+     - placement, chains removed, three rounds
+     - -0.023
+     - -0.039
+     - 3
+     - 2,263,691
+   * - H4
+     - other ABC mapping, placement, no repair
+     - -5.513
+     - -1,374.39
+     -
+     -
+
+Clock trees and routing (H5 to H7)
+----------------------------------
+
+H5 builds the trees on H3 with release 1.0's tree stage (``flow/cts.tcl``). With placement
+parasitics it read -0.004 ns of setup and +0.086 ns of hold at the slow corner. The own clock
+check on that database, with placement parasitics, read 0.551 ns of core clock skew, where the
+grade aims at 0.5 ns. The sinks from 1% to 99% of the arrivals lay between 1.711 and 2.107 ns,
+with the east lanes' logic about 0.2 ns ahead of the west lanes'. Release 1.0's global route stage
+on H5 ended its repair at -0.078 ns, hold +0.051 ns at the fast corner.
+
+H6 adds ``grade/fast/clock_skew.tcl`` between the tree and global routing. It delays, by one
+``buf_2`` each, the highest branches of the core tree whose sinks all arrive more than 0.4 ns
+before the latest, the clock gates' branches included (a first version missed them, since the
+gates' latch makes them sequential cells, and moved the spread only to 0.538 ns). Three passes
+put 23 buffers in and brought the spread from 0.551 to 0.415 ns with the latest arrival kept::
+
+   clock skew: pass 1, 8303 core sinks from 1.669 to 2.219 ns, spread 0.551 ns
+   clock skew: 23 buffers, core sinks from 1.811 to 2.225 ns, spread 0.415 ns
+
+H6's global route stage ended at -0.103 ns. Detailed routing cleared every marker and, after three
+rounds of antenna repair (32, 3, 1 nets), every antenna. Extracted, it read -0.148 ns on the path
+from the builder's ``lane_bit[0]`` to lane 3's SRAM ``B_ADDR[2]``, 1.3 ns of it in one
+``o21ai_1`` into 86 fF. Release 1.0's ECO stage (``flow/eco.tcl``), run by hand on a copy of
+H6's routed database, took it to -0.021 and then -0.015 ns, and left the rest to sign-off as its
+rule is after two rounds. The path left was ``busy``'s, from lane 3's slot table to the flop at
+the north pins, with a ``nor3_2`` taking 0.774 ns into 85 fF (review item S3). The grade's last
+stage ``grade/fast/eco_fix.tcl``, run by hand on that database, put a ``buf_4`` after that gate
+and after an ``xor2_1`` of 0.584 ns on the same path, routed them with no marker and read
++0.009 ns of setup and +0.050 ns of hold.
+
+H7 is ``make fast-finish`` from the committed scripts at ``ceb1e4c``. Its tree stage also puts a
+delay cell at the buffers of ``ring_out`` and of the core chains' scan inputs, whose shift hold
+release 1.1 left at 7 and 28 ps. Global routing ended at -0.269 ns, detailed routing at 0 markers
+(antennas cleared in the rounds), extraction at -0.469 ns on the same SRAM address path, where a
+``nor3_2`` took 2.0 ns into 0.267 pF. The ECO stage repaired it in two rounds::
+
+   before slow: setup wns -0.469 tns -5.480, hold wns 0.110 tns 0.000
+   before fast: setup wns 2.445 tns 0.000, hold wns 0.023 tns 0.000
+   round 1 slow: setup wns -0.019 tns -0.019, hold wns 0.177 tns 0.000
+   round 2 slow: setup wns 0.054 tns 0.000, hold wns 0.177 tns 0.000
+   round 2 fast: setup wns 2.439 tns 0.000, hold wns 0.050 tns 0.000
+
+11 pins stayed over the flow's own 1.0 ns slew bound (the Liberty limit is 2.5 ns), so the
+stage reported a limit miss and passed the database on. The last stage found no path under
+0.02 ns and passed it on too (``eco fix: 0 buffers``), and the finish stage filled it. H7's
+database is the grade's database at this point: ``build/ilama_evb_fast/final.odb``, final DEF
+sha256 ``3f851f3f...``. Release 1.0's final DEF in the same build folder keeps ``35ab762f...``.
+
+H7's chain table in the build folder had been overwritten by an aborted placement of another
+trial, so the table was traced again from the final database with
+``runs/probes/scan_chain_trace.tcl``. The probe traces release 1.0's final database into a file
+equal, byte for byte, to release 1.0's table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Core skew (ns)
+   * - H5
+     - tree (placement parasitics)
+     - -0.004
+     - -0.004
+     - +0.080 fast
+     - 0.551
+   * - H5
+     - global route, after repair
+     - -0.078
+     - 
+     - +0.051 fast
+     -
+   * - H6
+     - tree balanced
+     -
+     -
+     -
+     - 0.415
+   * - H6
+     - global route, after repair
+     - -0.103
+     - -0.425
+     - +0.047 fast
+     -
+   * - H6
+     - routed, extracted
+     - -0.148
+     - -0.440
+     - +0.006 fast
+     -
+   * - H6
+     - ECO stage, two rounds
+     - -0.015
+     - -0.015
+     - +0.046 fast
+     -
+   * - H6
+     - last stage, 2 buffers
+     - +0.009
+     - 0
+     - +0.050 fast
+     -
+   * - H7
+     - global route, after repair
+     - -0.269
+     - -1.200
+     - +0.052 fast
+     -
+   * - H7
+     - routed, extracted
+     - -0.469
+     - -5.480
+     - +0.023 fast
+     -
+   * - H7
+     - ECO stage, two rounds
+     - +0.054
+     - 0
+     - +0.050 fast
+     - 0.797 (own check, final)
+
+Own checks on H7
+----------------
+
+``make fast-check-floorplan fast-check-clocks fast-check-gray fast-check-reset fast-check-shift``
+on H7's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Floorplan and scan (placed database)
+     - 11 of 11 passed, 52.0% starting utilization, 13 chains
+   * - Core clock, slow corner, extracted
+     - insertion 2.603 ns (limit 2.7), skew 0.797 ns: fails the 0.6 ns limit
+   * - Core clock, fast corner
+     - insertion 1.266 ns, skew 0.472 ns
+   * - Lane clocks
+     - insertion 0.632 ns and skew 0.044 ns at worst
+   * - Gray buses
+     - 0.547 ns per bit and 0.132 ns spread at worst, slow corner
+   * - Reset simulation
+     - every control output known after reset
+   * - Shift simulation
+     - 13 chains, 9,885 flops
+
+The core skew comes from one leaf. Eight sinks of lane 2's writer and decoder just above the
+lane 2 macro pair (x 1,900 um, y 870 um) arrive at 2.477 to 2.479 ns, and every other sink at
+2.219 ns or earlier, so without that leaf the spread is 0.538 ns (1.681 to 2.219 ns). Its
+parent ``clkbuf_7_83__f_core_clk_regs`` drives 0.434 pF, and the wire to
+``clkbuf_leaf_572_core_clk_regs`` takes about 0.4 ns. The tree balance of H6 and H7 read
+2.225 ns as the latest arrival with placement parasitics, so this wire grew after the tree stage.
+Its cause (placement of the leaf by a later legalization, or the route of the branch) has not been
+found yet. The earliest sinks are lane 0's SRAM clock pins at 1.681 ns, which the tree stage
+hangs one stage ahead of the flops around them.
+
+Sign-off of H7
+--------------
+
+``make fast-signoff-run`` (``signoff run signoff/ilama_evb_fast.toml -j 8``) on H7's final
+database, with H7's text views copied to ``grade/fast/views/`` first (``make fast-handoff-build``),
+took 18 minutes and ended::
+
+   FAIL  slack        41 of 42 items passed, 253 s
+   FAIL  clocks       23 of 25 items passed, 422 s
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ilama_evb_fast (not signed off): 29 passed; failed: slack, clocks, record; not applicable: levels, faults
+
+Every other check passed, among them lock, rebuilt (14 views), design, bench (all twelve runs at
+8.0 ns), coverage (99.1% of lines, 97.2% of branches), mutants (27 of 30, 20 of 20 in control
+logic), gatesim, equiv, frozen (ports, pins, pin order and outline of release 1.0), crossings,
+DRC, LVS, antennas, IR drop (0.214%) and goals (23.00 bits, 2,565.1 Mb/s, 11 cycles of latency,
+die area). The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - H7
+     - Release 1.1 (F9)
+   * - Setup, ``func``, slow corner
+     - +0.054 ns (``request_addr[0]`` to ``read_data[8]``, the 4.0 ns ring bound)
+     - +0.022 ns
+   * - Hold, ``func``, fast corner
+     - +0.050 ns
+     - +0.050 ns
+   * - Output hold, ``shift``, fast corner
+     - -0.018 ns at ``ring_out``
+     - +0.007 ns at ``ring_out``
+   * - Clock pin slew, typical corner
+     - 157 ps at 3 of 9,885 pins (limit 150 ps)
+     - within the limit
+   * - Core clock latency, mean, slow corner
+     - 1.904 ns
+     - 
+   * - Power, workload
+     - 64.44 mW
+     - 60.71 mW
+   * - Cells placed, cell area without macros
+     - 56,575, 1.208 mm2
+     - 55,708, 1.195 mm2
+
+``ring_out``'s hold in ``shift`` counts from the test clock's mean arrival, 0.764 ns at the fast
+corner, which the core tree sets, while ``ring_out`` is launched by the ring tree at 0.29 ns. The
+delay cell that the tree stage put at its buffer was not enough. The three slow clock pins are
+lane 1's read-data capture flops beside its SRAM pins. The record check has no row of the grade in
+``runs/signoff.csv`` until a ``--record`` run writes it. These and the own clock check's skew are
+the grade's rows in ``signoff/pending``.
+
+Review item S3 (``busy`` among the first failing endpoints) shows in the routed reports rather than
+the placed ones: ``busy`` was not among the 40 worst placed endpoints of H1 and H3, and was the
+last failing path of H6's ECO (-0.015 ns).
+
+What was not done
+-----------------
+
+The RTL patches that the plan allows (``grade/fast/``) were studied at unit level and on the
+placed design (decode loop and word FIFO head words, builder word count as a tree, ``busy``
+comparators split; each proved equal to release 1.1's unit at its ports by induction, all twelve
+runs the same), and moved H3's placed slack from -0.023 to +0.002 ns. H7 met setup without them,
+so none is applied: no placed or routed report of the grade calls for one yet. The timed skew
+run on the grade's netlist was not run: ``scripts/skew_sdf/run.py`` holds release 1.0's core period,
+and it is a file that release 1.0's timed run reads, so the grade needs its own way to set the
+period. The kit's extra DRC rules were started on H7's GDS from their own configuration,
+``signoff/ilama_evb_fast_extra_rules.toml`` (``--only drc``), and had not ended when this record
+was written.
