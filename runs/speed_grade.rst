@@ -140,7 +140,8 @@ sha256 ``3f851f3f...``. Release 1.0's final DEF in the same build folder keeps `
 H7's chain table in the build folder had been overwritten by an aborted placement of another
 trial, so the table was traced again from the final database with
 ``runs/probes/scan_chain_trace.tcl``. The probe traces release 1.0's final database into a file
-equal, byte for byte, to release 1.0's table.
+equal, byte for byte, to release 1.0's table, and stops on the grade's unstitched power grid
+database (``scan chain 0: 0 scan loads after 0 flops``).
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +245,12 @@ lane 2 macro pair (x 1,900 um, y 870 um) arrive at 2.477 to 2.479 ns, and every 
 parent ``clkbuf_7_83__f_core_clk_regs`` drives 0.434 pF, and the wire to
 ``clkbuf_leaf_572_core_clk_regs`` takes about 0.4 ns. The tree balance of H6 and H7 read
 2.225 ns as the latest arrival with placement parasitics, so this wire grew after the tree stage.
-Its cause (placement of the leaf by a later legalization, or the route of the branch) has not been
-found yet. The earliest sinks are lane 0's SRAM clock pins at 1.681 ns, which the tree stage
+The parent stands at (1,870, 737) um in lane 2's pair channel between the macros, and its net
+reaches the read-data flop ``read_data[48]`` at y = 438 um in the channel, three other leaves,
+a dummy load and ``clkbuf_leaf_572`` at (1,906, 873) um, just above the macro row, 136 um away.
+Why 136 um of clock wire takes about 0.4 ns (the route of that branch, or the channel's crowding)
+has not been found yet. The three clock pins over the slew limit are lane 1's read-data capture
+flops at (804, 438) um, on a leaf net driven from (1,124, 401) um, 320 um away. The earliest sinks are lane 0's SRAM clock pins at 1.681 ns, which the tree stage
 hangs one stage ahead of the flops around them.
 
 Sign-off of H7
