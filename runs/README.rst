@@ -486,6 +486,17 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      -
      -
+   * - H8
+     - working tree after ``1407efc`` (11)
+     - grade, last stage extended on H7, sign-off: not kept
+     - +0.051
+     - 0.000
+     - +0.050 (fast)
+     - 0.797
+     -
+     - 5 opens
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.

@@ -310,6 +310,26 @@ Review item S3 (``busy`` among the first failing endpoints) shows in the routed 
 the placed ones: ``busy`` was not among the 40 worst placed endpoints of H1 and H3, and was the
 last failing path of H6's ECO (-0.015 ns).
 
+Last stage extended (H8, not kept)
+----------------------------------
+
+H8 extended the last stage on H7's ECO database, in a working-tree version of
+``grade/fast/eco_fix.tcl``: a ``dlygate4sd3_1`` after the tree stage's delay cell at
+``ring_out``, the late leaf's branch (``clknet_7_83__leaf_core_clk_regs``) routed again, and a
+``buf_8`` for the two clock pins of that lane 1 leaf net more than 200 um from its driver. The
+stage read +0.051 ns of setup and +0.050 ns of hold. Its sign-off passed ``ring_out``'s shift
+hold, but the incremental detailed route had left five other core clock nets in two pieces,
+which none of the edits touched::
+
+   FAIL  lvs          9 of 10 items passed, 901 s
+         fail opens: 5 opens: clknet_7_48__leaf_core_clk_regs is in 2 pieces, ...
+   SIGNOFF FAIL ilama_evb_fast (not signed off): 26 passed; failed: routing, lvs, parasitics, slack, record; open: clocks
+
+The own clock check read the same 0.797 ns, so routing the late branch again did not move that
+leaf. H8 was not kept: the stage went back to its committed version, and ``make fast-finish``
+wrote H7's final DEF (``3f851f3f...``) again. A last stage that routes clock nets needs the
+ECO stage's rounds, which extract the written database and route the open nets again.
+
 What was not done
 -----------------
 
