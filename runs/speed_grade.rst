@@ -340,6 +340,6 @@ runs the same), and moved H3's placed slack from -0.023 to +0.002 ns. H7 met set
 so none is applied: no placed or routed report of the grade calls for one yet. The timed skew
 run on the grade's netlist was not run: ``scripts/skew_sdf/run.py`` holds release 1.0's core period,
 and it is a file that release 1.0's timed run reads, so the grade needs its own way to set the
-period. The kit's extra DRC rules were started on H7's GDS from their own configuration,
-``signoff/ilama_evb_fast_extra_rules.toml`` (``--only drc``), and had not ended when this record
-was written.
+period. The kit's extra DRC rules ran once on H7's GDS from their own configuration
+(``signoff run signoff/ilama_evb_fast_extra_rules.toml --only drc``): 862 rules, no marker,
+3,496 s (``PASS  drc  3 of 3 items passed``).
