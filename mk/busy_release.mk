@@ -17,14 +17,19 @@ ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
 # patched copy of the released sources
 eco-source: $(ECO_STAMPS)/source.sha256
 
+# make signoff runs two makes side by side that both come here (release 1.1 and the grade), so
+# the check and the copy run under one lock, which the grade's copy below takes too.
+SOURCE_LOCK := build/source.lock
+
 $(ECO_STAMPS)/source.sha256: force
 	@mkdir -p $(ECO_STAMPS)
-	@sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) > $@.new
-	@if cmp -s $@.new $@ && [ -d $(ECO_SOURCE) ]; then rm $@.new; else \
+	@flock $(SOURCE_LOCK) sh -c '\
+	  sha256sum $(ECO_ORIGINALS) $(ECO_PATCHES) > $@.new && \
+	  if cmp -s $@.new $@ && [ -d $(ECO_SOURCE) ]; then rm $@.new; else \
 	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
 	  cp -r --parents $(ECO_ORIGINALS) $(ECO_SOURCE)/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch; done && \
-	  mv $@.new $@ && echo "eco: $(ECO_SOURCE) patched with $(notdir $(ECO_PATCHES))"; fi
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	  mv $@.new $@ && echo "eco: $(ECO_SOURCE) patched with $(notdir $(ECO_PATCHES))"; fi'
 
 # synthesis of the patched rtl
 eco-synth: $(ECO_BUILD)/synth.v

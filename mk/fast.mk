@@ -43,12 +43,13 @@ fast-source: $(FAST_STAMPS)/source.sha256
 
 $(FAST_STAMPS)/source.sha256: eco-source force
 	@mkdir -p $(FAST_STAMPS)
-	@sha256sum $(ECO_STAMPS)/source.sha256 $(ECO_REFERENCE) $(FAST_PATCHES) > $@.new
-	@if cmp -s $@.new $@ && [ -d $(FAST_SOURCE) ]; then rm $@.new; else \
+	@flock $(SOURCE_LOCK) sh -c '\
+	  sha256sum $(ECO_STAMPS)/source.sha256 $(ECO_REFERENCE) $(FAST_PATCHES) > $@.new && \
+	  if cmp -s $@.new $@ && [ -d $(FAST_SOURCE) ]; then rm $@.new; else \
 	  rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE) && \
 	  cp -r $(ECO_SOURCE)/. $(FAST_SOURCE)/ && \
-	  for patch in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SOURCE) < $$patch; done && \
-	  mv $@.new $@ && echo "fast: $(FAST_SOURCE) patched with $(notdir $(FAST_PATCHES))"; fi
+	  for patch in $(FAST_PATCHES); do patch -s -p1 -d $(FAST_SOURCE) < $$patch || exit 1; done && \
+	  mv $@.new $@ && echo "fast: $(FAST_SOURCE) patched with $(notdir $(FAST_PATCHES))"; fi'
 
 # synthesis at the grade's period
 fast-synth: $(FAST_BUILD)/synth.v
