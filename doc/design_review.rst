@@ -252,7 +252,8 @@ and the crossing bounds and the shift mode are unchanged.
        read only by its build. The grade's synthesis reads release 1.0's script and replaces only
        the delay target. Release 1.0's final DEF keeps its sha256 (``35ab762f...``).
      - ``make signoff`` from one clean clone, with SIGNOFF PASS for all three releases, and the
-       DEF's sha256 in the run record of release 1.2
+       DEF's sha256 in the run record of release 1.2 (run H11 at ``8dade96``: SIGNOFF PASS for
+       all three, release 1.0's DEF ``35ab762f...``)
    * - 28
      - The plan's starting point times release 1.0's database at 8.0 ns and so leaves out release
        1.1's ``busy`` path (the second comparator and the ``over`` flag), which misses by about

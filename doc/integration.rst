@@ -84,7 +84,8 @@ x = 20.975 um instead of 30.095 um, since a wire of the grade runs in the west m
 
 The grade has its own full implementation, so the timing figures of its views, and its insertion
 delays, skew, chain lengths and static drop, come from its own runs, recorded in the run record
-of release 1.2. Its views in ``grade/fast/views/`` are those of run H10, which is signed off. The
+of release 1.2. Its views in ``grade/fast/views/`` are those of run H10, which is signed off; run H11 rebuilt
+the same final DEF in a clean clone, and its sign-off compared the views it built with these. The
 figures that differ most from release 1.0's are given below, from H10's own checks and
 sign-off. As for release 1.1, the sections that follow give release 1.0's figures.
 

@@ -519,6 +519,17 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 56,548
      - 1.208
+   * - H11
+     - ``8dade96`` (11)
+     - ``make signoff`` in a new clone, all three releases, SIGNOFF PASS; grade's DEF equal to H10's
+     - +0.024
+     - 0.000
+     - +0.051 (fast)
+     - 0.384
+     -
+     - 0
+     - 56,548
+     - 1.208
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -558,7 +569,9 @@ removal, H4 with a synthesis script outside the repository, H6's ECO and last st
 on a copy of its routed database. H7's WNS and hold are the ECO stage's after its second round,
 its skew the own clock check's on the final database. H5 and H6 place skew with placement
 parasitics. H9's and H10's WNS and hold are the last stage's after its extraction, and H10's
-equal its sign-off figures (setup +0.024 ns; hold +0.051 ns in ``func``).
+equal its sign-off figures (setup +0.024 ns; hold +0.051 ns in ``func``). H11's figures are
+the grade's from its sign-off; releases 1.0 and 1.1 in the same run equal F9's, with the same
+final DEFs.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

@@ -10,7 +10,8 @@ own: the synthesis delay target (``grade/fast/synth.tcl``), a setup repair of th
 (``grade/fast/place_repair.tcl``), the core tree's branches kept on their side of the macros and
 balanced, with the shift port delays (``grade/fast/clock_skew.tcl``), a second balance on the
 global routes (``grade/fast/clock_balance.tcl``) and a last stage after the ECO stage
-(``grade/fast/eco_fix.tcl``). Run H10 is the signed-off database. Every run below was made in ``build/ilama_evb_fast`` with four
+(``grade/fast/eco_fix.tcl``). Run H10 is the signed-off database, and the clean clone H11 rebuilt it
+with ``make signoff`` to the same final DEF, beside releases 1.0 and 1.1. Every run below was made in ``build/ilama_evb_fast`` with four
 threads a stage up to the tree and eight from global routing on, beside other runs.
 
 Trial at placement (H1 to H4)
@@ -583,8 +584,113 @@ one), and the fast corner ran again into ``build/ilama_evb_fast/skew_sdf_fast``
    fast   3     PASS   285.8 us   2751 s   +100 (0.99) +100 (1.02) -100 (1.00) -100 (1.01)
    check-skew-sdf: 3 of 3 runs passed
 
-Icarus evaluates no timing check here either (own row ``skew_sdf_checks``), so these runs time
-delays only.
+The run at the full 2,100 crossings of releases 1.0 and 1.1 followed on the next day, on the
+same database (H10's ``final.odb``, whose DEF the clean clone H11 below rebuilt to the same
+sha256) and its sign-off extraction, with the wrapper of ``c241d89`` (``make fast-check-skew-sdf
+FAST_SKEW_DIR=build/ilama_evb_fast/skew_sdf_2100 SKEW_TIMEOUT=34000``, six runs side by side
+beside H11, 13,443 s in all)::
+
+   Case: 2100 crossings, 2100 events, lane words 41740 42097 41897 41975, late lanes started 10 words early for drift
+   corner seed  result simulated  wall     lane ppm (slip words)
+   slow   1     PASS   1081.2 us  13159 s  +100 (4.18) +100 (4.22) -100 (4.20) +100 (4.21)
+   slow   2     PASS   1081.4 us  13158 s  +100 (4.18) -100 (4.22) -100 (4.20) -100 (4.21)
+   slow   3     PASS   1081.2 us  13374 s  +100 (4.18) +100 (4.22) -100 (4.20) -100 (4.21)
+   fast   1     PASS   1081.2 us  12932 s  +100 (4.18) +100 (4.22) -100 (4.20) +100 (4.21)
+   fast   2     PASS   1081.4 us  12796 s  +100 (4.18) -100 (4.22) -100 (4.20) -100 (4.21)
+   fast   3     PASS   1081.2 us  12911 s  +100 (4.18) +100 (4.22) -100 (4.20) -100 (4.21)
+   check-skew-sdf: 6 of 6 runs passed
+
+Every lane slipped about four words at 100 ppm, and the register checks at the end read 2,100
+events on every lane with no overflow. Icarus evaluates no timing check here either (own row
+``skew_sdf_checks``: the compile logs list 43 timing checks ignored and 117 with their delayed
+signals copied at each corner), so these runs time delays only.
+
+Extra DRC rules on H10
+----------------------
+
+``signoff run signoff/ilama_evb_fast_extra_rules.toml --only drc -j 2`` on H10's GDS (the same
+as H11's, by the DEF's sha256), beside H11 and the timed skew run::
+
+   PASS  drc          3 of 3 items passed, 7589 s
+           note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL ilama_evb_fast_extra_rules (not signed off): 1 passed; not run: ...
+
+The deck ran 862 KLayout rules with no marker, and both GDS items passed (0 shapes of the
+database missing from the GDS, 0 cells differing). The first start of this run on the same day
+used the command's default cores, took four beside the two flows of H11 and the six simulations,
+and was stopped after 27 minutes so as not to load the machine past its 15 cores; the run above
+started again from the beginning.
+
+Clean clone H11: ``make signoff`` of the three releases
+-------------------------------------------------------
+
+A new clone of ``8dade96`` with an empty ``build/`` (a link to an empty folder) and the lock
+folder beside it ran ``make signoff``: release 1.0's flow and the grade's side by side, then
+release 1.0's views, own checks and sign-off, then release 1.1's ECO and sign-off, with the
+grade's views, own checks and sign-off beside them. ``8dade96`` puts the two patched-source
+rules (release 1.1's and the grade's) under one lock, since both makes of ``make signoff``
+reach release 1.1's rule; before it, two makes that reached these rules at the same moment could remove each
+other's temporary stamp file, which had stopped a make during the grade's work. Eight makes of both rules side by side in one checkout
+left the stamps unchanged, and a patch with a hunk that does not apply stopped the copy with
+exit status 2 and no stamp written.
+
+``make signoff`` ended with exit status 0 after 14,671 s::
+
+   SIGNOFF PASS ilama_evb: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ilama_evb_fast: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS ilama_evb_busy_release: 32 passed; not applicable: levels, faults
+
+Each run's lock and record checks passed: with the lock folder beside the clone, ``lock`` ran
+for all three, and ``record`` compared each release's figures with ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+     - 1.2
+   * - Final DEF sha256
+     - ``35ab762f...``
+     - ``642de77d...``
+     - ``5ef93273...``
+   * - Setup, slow corner
+     - +0.078 ns
+     - +0.022 ns
+     - +0.024 ns
+   * - Hold, ``func``, fast corner
+     - +0.050 ns
+     - +0.050 ns
+     - +0.051 ns
+   * - Worst hold (both modes)
+     - +0.008 ns (``ring_out``, ``shift``)
+     - +0.007 ns (``ring_out``, ``shift``)
+     - +0.035 ns (removal, ``shift``)
+   * - Core clock skew, own check, slow corner
+     - 0.592 ns
+     - 0.598 ns
+     - 0.384 ns
+   * - Own checks
+     - all passed
+     - all passed
+     - all passed
+   * - Power, IR drop
+     - 60.55 mW, 0.368%
+     - 60.71 mW, 0.368%
+     - 64.73 mW, 0.230%
+
+Every own check passed on each release: floorplan 11 of 11, clocks, Gray buses, reset
+simulation, and shift simulation (13 chains; 9,872 flops in release 1.0, 9,885 in 1.1 and
+1.2). All three final DEFs equal the recorded ones, the grade's that of H10, which was built
+stage by stage, so H10's sign-off, views and timed skew run stand for H11's database. The clone
+held no file outside ``build/`` after the run (``git status`` empty).
+
+In the same clone, beside release 1.1's ECO and sign-off, ``signoff run signoff/ilama_evb_fast.toml --release -j 8`` (own ``--out``)
+gave ``SIGNOFF PASS ilama_evb_fast: 32 passed; not applicable: levels, faults`` in 885 s,
+and ``make handoff`` (349 s) built the views of all three releases and passed all 17 checks of
+each (51 in all), each manifest listing 20 views. The grade's text views equal those committed
+in ``grade/fast/views/``, and ``git status`` in the clone was still empty.
 
 What was not done
 -----------------
@@ -594,13 +700,7 @@ placed design after H3 (decode loop and word FIFO head words, builder word count
 ``busy`` comparators split; each proved equal to release 1.1's unit at its ports by induction,
 all twelve runs the same), and moved H3's placed slack from -0.023 to +0.002 ns. H7 and H10 met
 setup without them, so none is applied and none was kept: no placed or routed report of the
-grade calls for one. The timed skew run at the 2,100 crossings of releases 1.0 and 1.1 was not
-run on the grade. The kit's extra DRC rules were started on H10's GDS
-(``signoff run signoff/ilama_evb_fast_extra_rules.toml --only drc``) and had not finished after
-95 minutes and were stopped, so they have no result on H10. ``make signoff`` of all three releases in one clean clone was not run after
-H10. Releases 1.0 and 1.1 were rebuilt and signed off in a clean clone on the same day
-(``make signoff-releases`` at ``11ce564``), and the grade was built from an empty build folder
-with the scripts of ``04ee52b`` and ``1960572``, stage by stage. The kit's extra DRC rules ran
-once on H7's GDS from their own configuration (``signoff run
-signoff/ilama_evb_fast_extra_rules.toml --only drc``): 862 rules, no marker, 3,496 s
-(``PASS  drc  3 of 3 items passed``).
+grade calls for one. The timed skew run evaluates no timing check (own row
+``skew_sdf_checks``), so it times delays only. The extra DRC rules leave the macros' insides and
+density unchecked, as their notes say. The H11 clone ran ``make signoff`` once; the grade's
+database was not built a second time on another machine.
