@@ -30,7 +30,9 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
         ci ci-function ci-function-eco ci-function-fast ci-layout \
-        cts grt route eco finish power-sources check-clocks check-gray check-shift-final signoff signoff-releases signoff-run clean force
+        ci-function-compact cts grt route eco finish power-sources check-clocks check-gray check-shift-final \
+        signoff signoff-releases signoff-source signoff-finish signoff-fast-finish signoff-compact-finish signoff-eco \
+        signoff-base signoff-grade signoff-derivative signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage is redone on new content and never on a new file date.
@@ -108,9 +110,9 @@ model:
 
 ci-flow: synth floorplan pdn place check-floorplan
 
-# continuous integration: function checks of both releases beside the flow through placement
+# continuous integration: function checks of the releases beside the flow through placement
 ci:
-	$(MAKE) -j 4 ci-function ci-function-eco ci-function-fast ci-layout
+	$(MAKE) -j 5 ci-function ci-function-eco ci-function-fast ci-function-compact ci-layout
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function
@@ -128,6 +130,11 @@ ci-function-fast: fast-source fast-synth
 	  --out build/signoff_ci_fast
 	signoff run signoff/ilama_evb_fast.toml --early build/ilama_evb_fast/synth.v \
 	  --out build/signoff_ci_fast_early
+
+# release 1.3, which takes release 1.1's netlist
+ci-function-compact: eco-source compact-synth
+	signoff run signoff/ilama_evb_compact.toml --only lock,design -j 2 --out build/signoff_ci_compact
+	signoff run signoff/ilama_evb_compact.toml --early $(COMPACT_BUILD)/synth.v --out build/signoff_ci_compact_early
 
 ci-layout: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_place.odb --out build/signoff_ci_early
@@ -204,16 +211,45 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 # The hand-off views are built first, so that sign-off compares them with the committed ones.
-# Release 1.0 is signed off first, then release 1.1 from its ECO on 1.0's database.
-# Release 1.2, the speed grade, is built and signed off beside them, from its own synthesis.
+#
+# Global and detailed routing, the ECO stages and the sign-off command take eight threads, so
+# make -j 2 runs two of the jobs below at a time on the 15 cores, each job one make. The jobs
+# start in the order listed, longest remaining work first: releases 1.0 and 1.2, then release 1.3
+# when release 1.0's flow ends, then release 1.1's ECO and sign-off, then the other sign-offs.
+# Release 1.3's frozen check reads release 1.0's final database. From the recorded stage times
+# the whole run takes about 16,200 s.
 signoff:
-	$(MAKE) --no-print-directory -j 2 finish fast-finish
-	$(MAKE) --no-print-directory -k -j 2 signoff-releases signoff-fast
+	$(MAKE) --no-print-directory -k -j 2 signoff-releases
 
-signoff-releases: finish
+signoff-releases: signoff-source signoff-finish signoff-fast-finish signoff-compact-finish signoff-eco signoff-base \
+  signoff-grade signoff-derivative
+
+# Release 1.1's patched copy and netlist are made once, before the releases that read them, so
+# that no two makes run the netlist's synthesis at the same time.
+signoff-source:
+	$(MAKE) --no-print-directory eco-source eco-synth
+
+signoff-finish:
+	$(MAKE) --no-print-directory finish
+
+signoff-fast-finish: signoff-source
+	$(MAKE) --no-print-directory fast-finish
+
+signoff-compact-finish: signoff-source
+	$(MAKE) --no-print-directory compact-finish
+
+signoff-eco: signoff-source signoff-finish
+	$(MAKE) --no-print-directory signoff-busy-release
+
+signoff-base: signoff-finish
 	$(MAKE) --no-print-directory handoff-build
 	$(MAKE) --no-print-directory -k -j 6 $(OWN_CHECKS) signoff-run
-	$(MAKE) --no-print-directory signoff-busy-release
+
+signoff-grade: signoff-fast-finish
+	$(MAKE) --no-print-directory signoff-fast
+
+signoff-derivative: signoff-finish signoff-compact-finish
+	$(MAKE) --no-print-directory signoff-compact
 
 # the sign-off command itself, with the own checks beside it
 signoff-run: $(BUILD_DIR)/final.odb

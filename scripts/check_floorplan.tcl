@@ -10,14 +10,17 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double($::dbu)}] }
 
-set target_utilization 52.0
+set target_utilization [env_or FLOORPLAN_UTILIZATION 52.0]
 set utilization_tolerance 2.0
 set target_aspect 1.6
 set aspect_tolerance 0.01
 set halo_side 10.0
 set halo_end 2.0
-set pair_channel 100.0
-set channel_tolerance 1.0
+set pair_channel [env_or FLOORPLAN_PAIR_CHANNEL 100.0]
+set channel_tolerance [env_or FLOORPLAN_CHANNEL_TOLERANCE 1.0]
+set centre_channel_minimum [env_or FLOORPLAN_CENTRE_CHANNEL 200.0]
+set die_area_limit [env_or FLOORPLAN_DIE_AREA_MAX ""]
+set limits_file [env_or FLOORPLAN_LIMITS signoff/${design_name}.limits.toml]
 set lane_fill_limit 75.0
 set capture_distance 30.0
 set input_buffer_distance 60.0
@@ -34,8 +37,14 @@ set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
-result aspect [expr {abs($aspect - $target_aspect) <= $aspect_tolerance && $die_width > $die_height}] \
-  [format "die %.2f x %.2f um, %.3f:1, south edge long" $die_width $die_height $aspect]
+set outline_ok [expr {abs($aspect - $target_aspect) <= $aspect_tolerance && $die_width > $die_height}]
+set detail [format "die %.2f x %.2f um, %.3f:1, south edge long" $die_width $die_height $aspect]
+if {$die_area_limit ne ""} {
+  set die_area [expr {$die_width * $die_height}]
+  set outline_ok [expr {$outline_ok && $die_area <= $die_area_limit}]
+  append detail [format ", %.0f um2 (at most %.0f)" $die_area $die_area_limit]
+}
+result aspect $outline_ok $detail
 
 # starting utilization, from the netlist's cell area after scan that the floorplan recorded
 set macros {}
@@ -111,6 +120,13 @@ foreach lane {0 1 2 3} {
   set pair_x0($lane) [expr {min($low_x0, $high_x0)}]
   set pair_x1($lane) [expr {max($low_x1, $high_x1)}]
   lappend details [format "lane %d %s/%s channel %.2f" $lane $low_orient $high_orient $channel]
+}
+if {[info exists pair_x1(1)] && [info exists pair_x0(2)]} {
+  set centre_channel [expr {$pair_x0(2) - $pair_x1(1)}]
+  if {$centre_channel < $centre_channel_minimum} {
+    set row_ok 0
+  }
+  lappend details [format "centre channel %.2f (at least %.0f)" $centre_channel $centre_channel_minimum]
 }
 result macro_row $row_ok [join $details ", "]
 
@@ -326,11 +342,32 @@ foreach region [$block getRegions] {
 }
 # The four north regions shape global placement only, and flow/cts.tcl removes them, so a
 # database with the clock tree (which carries the tree's clock_trunk rule) holds the four lane
-# strips alone: release 1.1's ECO database is checked so.
+# strips alone: release 1.1's ECO database is checked so. Release 1.3 removes them before its
+# setup repair, so its placed database with spare cells holds the lane strips alone too.
 set tree_built [expr {[$block findNonDefaultRule clock_trunk] ne "NULL"}]
-set expected_regions [expr {$tree_built ? 4 : 8}]
+set has_spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set has_spares 1
+    break
+  }
+}
+set region_names [lsort [lmap region [$block getRegions] {$region getName}]]
+if {$tree_built} {
+  set expected_regions 4
+  set region_state "clock tree built, lane strips only"
+} elseif {$has_spares && [lsearch -glob $region_names north*] < 0} {
+  set expected_regions 4
+  set region_state "spare cells placed, north regions removed, lane strips only"
+} else {
+  set expected_regions 8
+  set region_state "placed"
+}
+if {$expected_regions == 4 && $region_names ne {lane0 lane1 lane2 lane3}} {
+  set lane_ok 0
+}
 result lane_regions [expr {$lane_ok && [llength $lane_details] == $expected_regions}] \
-  "[join $lane_details {, }] ([expr {$tree_built ? {clock tree built, lane strips only} : {placed}}])"
+  "[join $lane_details {, }] ($region_state)"
 
 set macro_y0 [um [$core yMax]]
 foreach inst $macros {
@@ -371,9 +408,12 @@ result output_registers [expr {[llength $misplaced] == 0}] \
   [expr {[llength $misplaced] ? [join [lrange $misplaced 0 4] ", "] : "under the centre channel, south of the macro row"}]
 
 # routing layers
-set limits [open signoff/${design_name}.limits.toml]
-set limits_text [read $limits]
-close $limits
+set limits_text ""
+if {[file readable $limits_file]} {
+  set limits [open $limits_file]
+  set limits_text [read $limits]
+  close $limits
+}
 regexp -line {^top_layer\s*=\s*"([^"]+)"} $limits_text -> limits_top
 regexp -line {^top_supply_layer\s*=\s*"([^"]+)"} $limits_text -> limits_supply
 set tracked {}
@@ -420,7 +460,8 @@ foreach script [glob -nocomplain flow/*.tcl] {
   }
   close $stream
 }
-set layer_ok [expr {[info exists limits_top] && $limits_top eq $top_layer && $limits_supply eq $top_layer}]
+set layer_ok [expr {[info exists limits_top] && [info exists limits_supply] && $limits_top eq $top_layer
+  && $limits_supply eq $top_layer}]
 set layer_ok [expr {$layer_ok && [lindex $tracked end] eq $top_layer && [lsearch -exact $tracked $top_layer] >= 0}]
 foreach layer $above {
   if {$layer in $tracked} {
@@ -434,8 +475,70 @@ foreach setting $settings {
 }
 set layer_ok [expr {$layer_ok && $shapes_above == 0}]
 result routing_layers $layer_ok [format "limits %s, tracks up to %s, %d shapes above, settings: %s" \
-  [expr {[info exists limits_top] ? $limits_top : "none"}] [lindex $tracked end] $shapes_above \
+  [expr {[info exists limits_top] ? "$limits_top ([file tail $limits_file])" : "none in $limits_file"}] \
+  [lindex $tracked end] $shapes_above \
   [expr {[llength $settings] ? [join $settings ", "] : "tracks only"}]]
+
+# spare cells
+# A spare is unused while each of its inputs hangs on a tie-low cell and its output on no net,
+# except that the flop's clock is on a clock of the design. The flop is then left off the chains.
+proc clocked_from_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [regexp {^(core|lane\d|ring)_clk$} [$bterm getName]]} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv|slgcp)_} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set input [[$driver getInst] findITerm [expr {[[$driver getInst] findITerm A] ne "NULL" ? "A" : "CLK"}]]
+    set net [$input getNet]
+  }
+  return 0
+}
+proc tie_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return signal
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set name [[[$driver getInst] getMaster] getName]
+  return [expr {[string match sg13g2_tie* $name] ? $name : "signal"}]
+}
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {[$iterm getNet] ne "NULL"} {
+        return 0
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] isSequential]} {
+      if {![clocked_from_port [$iterm getNet]]} {
+        return 0
+      }
+    } elseif {[tie_driver [$iterm getNet]] ne "sg13g2_tielo"} {
+      return 0
+    }
+  }
+  return 1
+}
+proc clock_gate {master} {
+  return [expr {[$master findMTerm GCLK] ne "NULL"}]
+}
 
 # scan chains
 set expected_domain {}
@@ -452,6 +555,7 @@ if {![file exists $scan_chain_file]} {
   set scan_problems {}
   set chains {}
   set on_chain {}
+  set idle_spare_flops 0
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*(#|$)} $line]} {
       continue
@@ -479,16 +583,238 @@ if {![file exists $scan_chain_file]} {
   close $stream
   foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[odb::dbStringProperty_find $inst scan_domain] ne "NULL" && ![dict exists $on_chain $name]} {
+    if {[dict exists $on_chain $name]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[odb::dbStringProperty_find $inst scan_domain] ne "NULL"} {
       lappend scan_problems "[$inst getName] on no chain"
+    } elseif {[$master getType] eq "CORE" && [$master isSequential] && ![clock_gate $master]} {
+      if {[unused_spare $inst]} {
+        incr idle_spare_flops
+      } else {
+        lappend scan_problems "flop [$inst getName] ([$master getName]) on no chain"
+      }
     }
   }
   if {[dict size $chains] != 13} {
     lappend scan_problems "[dict size $chains] chains"
   }
   set lengths [lmap chain [lsort -integer [dict keys $chains]] { llength [dict get $chains $chain] }]
+  set detail "13 chains, lengths [join $lengths /]"
+  if {$idle_spare_flops} {
+    append detail ", $idle_spare_flops unused spare flops off the chains"
+  }
   result scan_chains [expr {[llength $scan_problems] == 0}] \
-    [expr {[llength $scan_problems] ? [join [lrange $scan_problems 0 4] ", "] : "13 chains, lengths [join $lengths /]"}]
+    [expr {[llength $scan_problems] ? [join [lrange $scan_problems 0 4] ", "] : $detail}]
+}
+
+# spare groups
+if {[env_or FLOORPLAN_SPARES 0]} {
+  set spare_kinds {inv sg13g2_inv_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 a21oi sg13g2_a21oi_1
+    o21ai sg13g2_o21ai_1 mux2 sg13g2_mux2_1 xor2 sg13g2_xor2_1 buf sg13g2_buf_1 sdfrbpq sg13g2_sdfrbpq_1}
+  set spare_limit 150.0
+  set share_range {0.5 2.0}
+  set tie_fanout 8
+  set spare_problems {}
+  set groups {}
+  set spare_area 0.0
+  set standard_area 0.0
+  set used 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number kind]} {
+      set standard_area [expr {$standard_area + $area}]
+      continue
+    }
+    set spare_area [expr {$spare_area + $area}]
+    dict lappend groups $number $inst
+    set name [$inst getName]
+    set flop [expr {[$master getName] eq "sg13g2_sdfrbpq_1"}]
+    if {$flop == [$inst isDoNotTouch]} {
+      lappend spare_problems "$name [expr {$flop ? {is} : {is not}}] do-not-touch"
+    }
+    if {[regexp {^tielo_\d+$} $kind]} {
+      set net [[$inst findITerm L_LO] getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+      if {[$master getName] ne "sg13g2_tielo" || $loads < 1 || $loads > $tie_fanout} {
+        lappend spare_problems "$name ([$master getName]) drives $loads loads"
+      }
+      continue
+    }
+    if {![dict exists $spare_kinds $kind] || [dict get $spare_kinds $kind] ne [$master getName]} {
+      lappend spare_problems "$name is a [$master getName]"
+    }
+    if {[unused_spare $inst]} {
+      continue
+    }
+    # a spare taken by a fix may use signal nets, but no input may float or sit on a tie-high
+    set inputs_tied 1
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set drives [expr {$drives || [$iterm getNet] ne "NULL"}]
+        continue
+      }
+      set driver [tie_driver [$iterm getNet]]
+      if {$driver eq "" || $driver eq "sg13g2_tiehi"} {
+        lappend spare_problems "$name/[[$iterm getMTerm] getName] [expr {$driver eq {} ? {undriven} : {tied high}}]"
+      } elseif {$driver eq "signal"} {
+        set inputs_tied 0
+      }
+    }
+    if {$inputs_tied && $drives} {
+      lappend spare_problems "$name has its inputs tied low but drives a net"
+    } elseif {!$inputs_tied} {
+      incr used
+    }
+  }
+
+  # group centres, the mean of their cells' centres
+  set strips {}
+  foreach region [$block getRegions] {
+    if {[regexp {^lane(\d)$} [$region getName] -> lane]} {
+      set box [lindex [$region getBoundaries] 0]
+      dict set strips $lane [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set macro_y1 [um [$core yMin]]
+  foreach inst $macros {
+    set macro_y1 [expr {max($macro_y1, [um [[$inst getBBox] yMax]])}]
+  }
+  proc spare_area_of {x y} {
+    global strips pair_x0 pair_x1 macro_y1
+    dict for {lane box} $strips {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        return "lane strip $lane"
+      }
+    }
+    if {$y >= $macro_y1} {
+      return north
+    }
+    foreach lane {0 1 2 3} {
+      if {[info exists pair_x0($lane)] && $x >= $pair_x0($lane) && $x <= $pair_x1($lane)} {
+        return "pair channel $lane"
+      }
+    }
+    if {[info exists pair_x1(1)] && [info exists pair_x0(2)] && $x > $pair_x1(1) && $x < $pair_x0(2)} {
+      return centre
+    }
+    return other
+  }
+  set centres {}
+  set per_area {}
+  dict for {number members} $groups {
+    set kinds {}
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+      regexp {^spare_\d+_(.+)$} [$inst getName] -> kind
+      lappend kinds $kind
+      set box [$inst getBBox]
+      set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2}]] / [llength $members]}]
+      set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2}]] / [llength $members]}]
+    }
+    foreach kind [dict keys $spare_kinds] {
+      if {[llength [lsearch -all -exact $kinds $kind]] != 1} {
+        lappend spare_problems "group $number has [llength [lsearch -all -exact $kinds $kind]] $kind"
+      }
+    }
+    if {![llength [lsearch -all -regexp $kinds {^tielo_\d+$}]]} {
+      lappend spare_problems "group $number has no tie cell"
+    }
+    lappend centres $x $y
+    set area [spare_area_of $x $y]
+    dict lappend per_area $area [list $x $y]
+  }
+
+  # every area holds a group, and every pair channel one at its address rows
+  set counts {}
+  foreach area {north centre {lane strip 0} {lane strip 1} {lane strip 2} {lane strip 3}
+      {pair channel 0} {pair channel 1} {pair channel 2} {pair channel 3}} {
+    set found [expr {[dict exists $per_area $area] ? [llength [dict get $per_area $area]] : 0}]
+    lappend counts "$area $found"
+    if {!$found} {
+      lappend spare_problems "no group in the $area"
+    }
+  }
+  if {[dict exists $per_area other]} {
+    lappend spare_problems "[llength [dict get $per_area other]] groups outside every area"
+  }
+  foreach lane {0 1 2 3} {
+    set rows {}
+    foreach inst $macros {
+      if {![regexp {g_lane\\?\[(\d)\\?\]\.} [$inst getName] -> macro_lane] || $macro_lane != $lane} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match *ADDR* $pin] || [string match *BIST* $pin] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match macro_input_buffer_* [[$driver getInst] getName]]} {
+          set box [[$driver getInst] getBBox]
+          lappend rows [um [$box yMin]] [um [$box yMax]]
+        }
+      }
+    }
+    set at_address 0
+    if {[llength $rows] && [dict exists $per_area "pair channel $lane"]} {
+      set low [tcl::mathfunc::min {*}$rows]
+      set high [tcl::mathfunc::max {*}$rows]
+      foreach centre [dict get $per_area "pair channel $lane"] {
+        if {[lindex $centre 1] >= $low && [lindex $centre 1] <= $high} {
+          set at_address 1
+        }
+      }
+    }
+    if {!$at_address} {
+      lappend spare_problems "no group at the address rows of pair channel $lane"
+    }
+  }
+
+  # share of the area and reach
+  set share [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]
+  if {$share < [lindex $share_range 0] || $share > [lindex $share_range 1]} {
+    lappend spare_problems [format "spare share %.2f%%" $share]
+  }
+  set farthest 0.0
+  set farthest_name none
+  if {[llength $centres]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set nearest 1e9
+      foreach {group_x group_y} $centres {
+        set nearest [expr {min($nearest, hypot($x - $group_x, $y - $group_y))}]
+      }
+      if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_name [$inst getName]
+      }
+    }
+  }
+  if {$farthest > $spare_limit} {
+    lappend spare_problems [format "%s %.1f um from the nearest group" $farthest_name $farthest]
+  }
+  set detail [format "%d groups (%s), %d used, %.0f um2 = %.2f%% of the standard cells,\
+    farthest cell %.1f um from the centre of its nearest group" [dict size $groups] [join $counts ", "] \
+    $used $spare_area $share $farthest]
+  result spares [expr {[dict size $groups] && [llength $spare_problems] == 0}] \
+    [expr {[llength $spare_problems] ? "[llength $spare_problems] problems: [join [lrange $spare_problems 0 4] {, }]" : $detail}]
 }
 
 # verdict
