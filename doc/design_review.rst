@@ -7,8 +7,9 @@ requirement was eased. Rows 1 to 14 are the findings of the first review. Rows 1
 findings of a second review of the revised event-building, alignment and decoding rules. Rows 21
 to 25 are the findings of a review of the release 1.1 plan, the busy release threshold made as an
 ECO on the release 1.0 database. Rows 26 to 28 are the findings of a review of the release 1.2
-plan, the 125 MHz speed grade. The rules named in the fixes are those of the Interface document,
-section Event building.
+plan, the 125 MHz speed grade. Rows 29 to 34 are the findings of a review of the release 1.3
+plan, the compact derivative with spare cells. The rules named in the fixes are those of the
+Interface document, section Event building.
 
 The release 1.2 plan was reviewed against the requirements, the plan itself, the specification's
 limits for the grade and the implementation of releases 1.0 and 1.1. The grade's limits differ
@@ -263,3 +264,62 @@ and the crossing bounds and the shift mode are unchanged.
        grade's trial reports show them. Release 1.1's final database (run G) timed at 8.0 ns has
        -0.41 ns on ``busy`` and +0.06 ns or more on the ``over`` flags.
      - The grade's placed timing report
+   * - 29
+     - At 65% the largest 1.6:1 die under the first area goal (3,650,000 um2) has a core
+       2,352.48 um wide. The macros and back gaps take 1,765.02 um, so with release 1.0's
+       100.39 um pair channels the centre channel is 185.9 um, below the 200 um at which the
+       floorplan stops, and one more row already exceeds the goal.
+     - Serious
+     - The area goal is 3,700,000 um2 (about 64%), which leaves 605.7 um for the channels: pair
+       channels of 92 to 100 um and a centre of 205 to 237 um. A channel-mouth overflow is cured
+       inside the outline. The derivative's pair channels are 96.07 um and its centre 221.35 um.
+     - The trial's global route (run K3, no overflow) and the floorplan check's ``macro_row`` item
+       with the derivative's channel widths
+   * - 30
+     - At the address rows each macro has three logic-driven pins, each with a fixed ``buf_2``
+       and 9.60 um of growth room, 36 um a side. A 90 um channel has 70.3 um between its two
+       10 um keep-outs, and the two sides need 72 um.
+     - Minor
+     - Pair channels are at least 92 um wide, with hold cells and clock side buffers on top.
+     - The floorplan check's ``keepouts`` and ``macro_inputs`` items and ``check_placement`` on
+       run K3
+   * - 31
+     - Release 1.0's placement repairs no setup and reads -4.465 ns at 8.51 ns (run P5), from
+       buffer chains between decoder and word FIFO, where the trial's gate is 0.43 ns. A
+       smaller die does not shorten those chains.
+     - Serious
+     - The placement repairs setup in three rounds, removing every chain of four or more repair
+       buffers after each, as the speed grade's does, and the spares go in after it. The
+       derivative also removes the north regions before this repair, since legalization inside
+       them moved the repaired cells by up to 1,003 um and left lane 3 4 ns short (run K2).
+     - The placed timing report at the slow corner (run K3, 0.000 ns)
+   * - 32
+     - The address-pin rows (y 488 to 541 um) lie about 320 um from both the lane strips and the
+       north band, so their pin buffers, capture flops and hold cells cannot use a spare that
+       far away. The lane strips stay exclusive to the end and the north regions until the
+       tree, so legalization would push every spare out of them.
+     - Serious
+     - Groups stand in every pair channel, at the address rows and beside the read-data flops. A
+       strip's groups join its region and serve its lane, and the north groups go in after the
+       north regions are removed.
+     - The floorplan check's ``spares`` item (run K3: 82 groups, 3 or 4 in each pair channel,
+       every cell within 139.8 um of a group)
+   * - 33
+     - A plain reset flop created after scan replacement has no scan pins and no
+       ``scan_domain`` property. The scan check and the shift simulation see only stitched
+       flops, so a fix that uses it adds an untested register while both pass.
+     - Serious
+     - The spare flop is ``sg13g2_sdfrbpq_1`` with its scan data and enable tied low. A fix
+       links it into the nearest chain of its domain in metal, and the scan check counts every
+       flop except unused spare flops.
+     - ``make compact-spare-demo``, where the scan check fails on a database with one spare flop
+       in use and off its chain
+   * - 34
+     - The plan said every target of the requirements holds, though the requirements set 52%
+       starting utilization. It gave release 1.0's channels as 96 and 442 um (measured 100.39
+       and 457.99 um), and it put the added density in the south strip, which rises by about 1%,
+       while the north band and centre column go from about 34% to about 50%.
+     - Minor
+     - The derivative states its own outline and utilization, the figures are corrected, and the
+       plan names the north band and the centre column.
+     - The floorplan check's ``utilization`` item at the derivative's 64% (run K3: 63.8%)

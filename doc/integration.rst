@@ -111,6 +111,80 @@ sign-off. As for release 1.1, the sections that follow give release 1.0's figure
      - 0.229% (2.75 mV)
      -
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1's function, clocks, modes, ports and pin order in a smaller outline,
+for chips that give the block a smaller slot. It is the first release that carries spare cells,
+so a fix to its function can be made in metal alone. Releases 1.0, 1.1 and 1.2 carry no spare
+cells, and a fix to any of them needs new base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - Die
+     - 2685.12 x 1678.32 um (4,506,491 um2)
+     - 2431.20 x 1519.56 um (3,694,354 um2)
+   * - Pins
+     - The pin table at the end of these notes
+     - Same edges, layer and order; new positions, each group centred under its own part of the
+       macro row; event pins at a 2.40 um pitch
+   * - Abstract, timing models, constraints and parasitics
+     - ``views/``, ``eco/busy_release/views/`` and ``grade/fast/views/``
+     - Its own, in ``derivative/compact/views/``
+   * - Spare cells
+     - None
+     - 82 groups, 1.27% of the standard-cell area
+
+The clock periods and port budgets are release 1.0's. Its clock trees, insertion delays, chain
+lengths and static drop come from its own implementation, recorded in the run record of
+release 1.3. The derivative is not yet signed off, and its views are not yet in the repository.
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds one of each of the cells below, named ``spare_<group>_<cell>`` (for example
+``spare_27_nand2``), with three tie-low cells ``spare_<group>_tielo_<n>`` that hold its inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Inputs in the unused state
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - tied low
+   * - ``nand2``, ``nor2``, ``xor2``
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``
+     - tied low
+   * - ``a21oi``, ``o21ai``
+     - ``sg13g2_a21oi_1`` (AND-OR-invert), ``sg13g2_o21ai_1`` (OR-AND-invert)
+     - tied low
+   * - ``mux2``, ``buf``
+     - ``sg13g2_mux2_1``, ``sg13g2_buf_1``
+     - tied low
+   * - ``sdfrbpq``
+     - ``sg13g2_sdfrbpq_1``, scan flop with reset
+     - ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low; ``CLK`` on the clock tree of its area
+
+Every output is unconnected. The gates and ties are marked do-not-touch, and the flop is not.
+The groups stand so that every standard cell lies within 150 um of the centre of a group: in the
+north logic, the centre channel, each lane strip (on that lane's clock), and each pair channel,
+at the address-pin rows and beside the read-data capture flops. The spare stage's report
+(``reports/4_spares.txt``) lists each group with its centre and area, and a query such as
+``[ord::get_db_block] findInst spare_27_nand2`` finds a cell.
+
+A fix takes the nearest group to the logic it changes. It removes a gate's inputs from their tie
+nets and connects them and its output in metal. A spare flop is already clocked. A fix that uses
+it connects ``D`` (and ``Q``) and links ``SCD`` into the nearest scan chain of its domain, with
+``SCE`` on ``scan_en``, and the chain table and the shift simulation take the new order. The
+floorplan check counts every flop except an unused spare flop, so a used spare left off its
+chain fails it (``make compact-spare-demo``).
+
 Outline and pins
 ----------------
 

@@ -530,6 +530,39 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 56,548
      - 1.208
+   * - K1
+     - before ``98e8a02`` (12)
+     - compact placement, north regions at 60%; placed repair stopped in round 3
+     - -11.278
+     - -1,351.1
+     - -0.554
+     -
+     -
+     -
+     -
+     -
+   * - K2
+     - before ``98e8a02`` (12)
+     - compact placement at 58%, placed repair of the plan with a final round
+     - -3.973
+     - -163.6
+     - -0.534
+     -
+     -
+     -
+     -
+     -
+   * - K3
+     - ``98e8a02`` (12)
+     - north regions removed before the placed repair, spares, trial global route
+     - 0.000
+     - 0.000
+     - -0.528
+     -
+     - 0
+     -
+     - 50,606
+     - 1.066
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -573,6 +606,12 @@ equal its sign-off figures (setup +0.024 ns; hold +0.051 ns in ``func``). H11's 
 the grade's from its sign-off; releases 1.0 and 1.1 in the same run equal F9's, with the same
 final DEFs.
 
+(12) Release 1.3, the compact derivative, in ``build/ilama_evb_compact``, recorded in
+``compact.rst``. K1 and K2 with working-tree versions of ``derivative/compact/`` that ``98e8a02``
+then recorded. K1 to K3 are placed figures with ideal clocks; K1's are unrepaired, K2's and
+K3's after the placed repair, and K3's overflow that of the trial route without the clock and
+test enable nets. K3's cells and area include the 82 spare groups.
+
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
@@ -594,3 +633,4 @@ Records
    release
    busy_release_eco
    speed_grade
+   compact
