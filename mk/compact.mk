@@ -104,7 +104,7 @@ compact-power-sources: $(COMPACT_BUILD)/3_pdn.odb
 
 # clock trees, routing, repair rounds and fill: release 1.0's stages with the speed grade's tree
 # stages, which keep branch buffers on their own side of the macros and balance the core tree
-.PHONY: compact-cts compact-skew compact-grt compact-balance compact-route compact-eco compact-eco-fix compact-finish
+.PHONY: compact-cts compact-skew compact-trunk compact-grt compact-balance compact-route compact-eco compact-eco-fix compact-finish
 
 compact-cts: $(COMPACT_BUILD)/5_cts.odb
 
@@ -123,13 +123,23 @@ $(COMPACT_STAMPS)/skew.sha256: $(COMPACT_BUILD)/5_cts.odb force
 $(COMPACT_BUILD)/5_1_skew.odb: $(COMPACT_STAMPS)/skew.sha256
 	$(call compact_timed,5_1_skew,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/5_cts.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/clock_skew.tcl)
 
+# the core tree's trunks without their double width, which the macro row cannot carry here
+compact-trunk: $(COMPACT_BUILD)/5_2_trunk.odb
+
+$(COMPACT_STAMPS)/trunk.sha256: $(COMPACT_BUILD)/5_1_skew.odb force
+	$(call compact_stamp,$(COMPACT_BUILD)/5_1_skew.odb $(COMPACT_DIR)/trunk_rule.tcl)
+
+$(COMPACT_BUILD)/5_2_trunk.odb: $(COMPACT_STAMPS)/trunk.sha256
+	$(call compact_timed,5_2_trunk,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/5_1_skew.odb OUT_DB=$@ $(OPENROAD) \
+	  $(COMPACT_DIR)/trunk_rule.tcl)
+
 compact-grt: $(COMPACT_BUILD)/6_grt.odb
 
-$(COMPACT_STAMPS)/grt.sha256: $(COMPACT_BUILD)/5_1_skew.odb force
-	$(call compact_stamp,$(COMPACT_BUILD)/5_1_skew.odb $(SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl)
+$(COMPACT_STAMPS)/grt.sha256: $(COMPACT_BUILD)/5_2_trunk.odb force
+	$(call compact_stamp,$(COMPACT_BUILD)/5_2_trunk.odb $(SETUP_INPUTS) flow/global_route.tcl flow/lane_groups.tcl)
 
 $(COMPACT_BUILD)/6_grt.odb: $(COMPACT_STAMPS)/grt.sha256
-	$(call compact_timed,6_grt,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/5_1_skew.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
+	$(call compact_timed,6_grt,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/5_2_trunk.odb OUT_DB=$@ $(OPENROAD) flow/global_route.tcl)
 
 compact-balance: $(COMPACT_BUILD)/6_1_balance.odb
 
