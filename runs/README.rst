@@ -563,6 +563,17 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      -
      - 50,606
      - 1.066
+   * - K4
+     - ``98e8a02`` (12)
+     - tree, branch balance, global route; repair round stopped (GRT-0183)
+     - -2.768
+     - -166.1
+     - -0.183 (fast)
+     - 0.399
+     - 0
+     -
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -610,7 +621,8 @@ final DEFs.
 ``compact.rst``. K1 and K2 with working-tree versions of ``derivative/compact/`` that ``98e8a02``
 then recorded. K1 to K3 are placed figures with ideal clocks; K1's are unrepaired, K2's and
 K3's after the placed repair, and K3's overflow that of the trial route without the clock and
-test enable nets. K3's cells and area include the 82 spare groups.
+test enable nets. K4's WNS, TNS and hold are those of its first global route, its skew the
+branch stage's spread with placement parasitics. K3's cells and area include the 82 spare groups.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

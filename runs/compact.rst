@@ -141,6 +141,11 @@ therefore on the clock of its area (``laneN_clk`` in lane strip N, ``core_clk`` 
 spare stage on, and the tree treats it as a sink. Its data, scan data, scan enable and reset stay
 tied low.
 
+K3's placed design is in ``doc/images/ilama_evb_compact_placed.png`` (``scripts/layout_picture.py``
+on ``4_spares.odb``): the lane strips under the pairs, the north regions' logic filling the band
+above the macro row, the builder, configuration and ring in the centre column, and the band along
+the north edge nearly empty.
+
 Global route of the trial
 -------------------------
 
@@ -155,7 +160,51 @@ After 17 extra iterations no overflow was left::
 
 Setup at the slow corner on the global routes read -1.910 ns, on the builder's and the
 configuration's event counters (``u_config_regs.event_count[23]``), which the tree stages repair.
-The congestion map (``reports/trial_congestion.png``, from ``scripts/congestion_picture.tcl``) is
+The congestion map (``doc/images/ilama_evb_compact_trial_congestion.png``, from
+``scripts/congestion_picture.tcl``) is
 highest along the north edge of the macro row and in the centre column. Its colours count the
 routing adjustments as used and read higher than the router's own table. The early sign-off run
 on the same database passed its lock, exceptions, constraint and SDC checks.
+
+Tree and global route (K4)
+--------------------------
+
+K4 continues from K3's spared database with ``make compact-finish``. The tree stage built 2,023
+clock buffers for 10,063 sinks, the 82 spare flops among them, and repaired to +0.001 ns setup
+and +0.080 ns hold with the tree's own delays. The speed grade's branch stage found no sink on
+the far side of a macro from its branch buffer, and three passes that delay 23 early branches
+narrowed the core clock's arrivals at the slow corner from 0.626 to 0.399 ns::
+
+   clock skew: 0 sinks moved to other branches, 0 side buffers
+   clock skew: pass 1, 8370 core sinks from 1.467 to 2.093 ns, spread 0.626 ns
+   clock skew: pass 3, 8370 core sinks from 1.650 to 2.049 ns, spread 0.399 ns
+
+Global routing with the trees then needed 134 extra iterations and 20 minutes (release 1.0's
+stage needs 28) and dropped the trunk rule of one clock net to end without overflow. Its setup on
+the global routes read -2.768 ns at the slow corner, and hold -0.183 ns at the fast one. The
+first repair round's incremental route then stopped in OpenROAD::
+
+   [ERROR GRT-0183] Net clknet_7_4_0_core_clk_regs: heap underflow during 3D maze routing.
+
+This is a known fault of the incremental maze router in this OpenROAD version, which gives up
+when a net cannot reach its other part inside the rerouted region, and later versions recover
+the edge instead. Its cause here is the congestion that the iterations fought. Of the 367 gcells
+that overflowed during them, 310 lie over the SRAMs, running east to west at a capacity of two
+tracks (the fifth of Metal5 that the flow leaves there), and every net in them is one of 14
+trunk and branch nets of the core clock tree (levels 1, 5 and 7), which carry the trunk rule of
+double width and spacing on Metal4 and above. The trial route without the trees had no such
+overflow. The tree's trunks cross the macro row, which the branch stage does not look at, since
+it moves only last-level sinks.
+
+Probe K5 took K4's balanced tree (``5_1_skew.odb``) through the global route stage with the
+trunk rule cleared on its 179 nets. The route needed 21 extra iterations, setup on the global
+routes read -1.521 ns, and the first repair round ended at -0.032 ns setup and +0.052 ns hold
+without a stop::
+
+   global_route slow: setup wns -1.521 tns -46.891, hold wns 0.109 tns 0.000
+   repair round 1 slow: setup wns -0.032 tns -0.138, hold wns 0.137 tns 0.000
+   repair round 1 fast: setup wns 2.373 tns 0.000, hold wns 0.052 tns 0.000
+
+The derivative therefore clears the trunk rule in a stage of its own between the branch stage
+and global routing (``derivative/compact/trunk_rule.tcl``, ``make compact-trunk``). The rule stays
+defined in the block, and releases 1.0 to 1.2 keep it.
