@@ -574,6 +574,17 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      -
      -
      -
+   * - K6
+     - ``8b46612`` (12)
+     - trunk rule cleared, global and detailed route, two ECO rounds; last stage stopped
+     - -0.008
+     - -0.008
+     - +0.054 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -622,7 +633,8 @@ final DEFs.
 then recorded. K1 to K3 are placed figures with ideal clocks; K1's are unrepaired, K2's and
 K3's after the placed repair, and K3's overflow that of the trial route without the clock and
 test enable nets. K4's WNS, TNS and hold are those of its first global route, its skew the
-branch stage's spread with placement parasitics. K3's cells and area include the 82 spare groups.
+branch stage's spread with placement parasitics. K6's are the ECO stage's after its second round,
+from its own extraction. K3's cells and area include the 82 spare groups.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

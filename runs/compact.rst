@@ -208,3 +208,38 @@ without a stop::
 The derivative therefore clears the trunk rule in a stage of its own between the branch stage
 and global routing (``derivative/compact/trunk_rule.tcl``, ``make compact-trunk``). The rule stays
 defined in the block, and releases 1.0 to 1.2 keep it.
+
+Routing and repair rounds (K6)
+------------------------------
+
+K6 is ``make compact-finish`` with the trunk stage, from K4's balanced tree. Global routing took
+21 extra iterations and 585 s in all, and its two repair rounds ended at -0.030 ns setup and
++0.052 ns hold (fast). Detailed routing finished with no violation in 1,987 s. On the extracted
+routed design the ECO stage read -0.520 ns setup and 139 pins over the flow's 1.0 ns slew limit,
+and after two rounds::
+
+   round 2 slow: setup wns -0.008 tns -0.008, hold wns 0.190 tns 0.000
+   round 2 fast: setup wns 2.445 tns 0.000, hold wns 0.054 tns 0.000
+   round 2: 16 pins over a slew, capacitance or fanout limit
+
+The worst path runs from lane 3's core-domain reset synchronizer (``g_lane[3].u_reset_lane_core.stage2``)
+into the decoder. The 16 pins are over the flow's own 1.0 ns margin on the reset and test enable
+trees, against the library's 2.507 ns. The speed grade's last stage (``grade/fast/eco_fix.tcl``)
+then stopped on its first path::
+
+   Error: eco_fix.tcl, 79 TypeError in method 'sta_to_db_pin', argument 1 of type 'Pin *'
+
+It looks up every point of a failing path as an instance pin, and a point at a port has none.
+The grade's failing paths never started at a port. The stage also holds fixes tied to the
+grade's own runs (the shift hold of ``scan_out[12]``), so the derivative needs a last stage of its
+own, not the grade's. The routed database ``7_eco.odb`` is kept for it.
+
+What was not done
+-----------------
+
+The derivative has no final database yet, so no own check on a final database, no sign-off run,
+no hand-off views, no timed skew run and no extra DRC rules have run on it, and ``make signoff``
+of all four releases has not been run from a clean clone. The four-release schedule of ``make
+signoff`` was checked only by a dry run with the recorded stage times (about 16,200 s estimated).
+The spare groups take 1.27% of the standard-cell area, above the plan's 1%, because the grid
+keeps every cell within 140 um of a group centre.
