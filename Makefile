@@ -32,7 +32,8 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
         ci ci-function ci-function-eco ci-function-fast ci-layout ci-function-repair ci-layout-base \
         ci-function-compact cts grt route eco finish power-sources check-clocks check-gray check-shift-final \
         signoff signoff-releases signoff-source signoff-finish signoff-repair-finish signoff-compact-finish signoff-eco \
-        signoff-base signoff-grade signoff-derivative signoff-repaired signoff-run clean force
+        signoff-base signoff-grade signoff-derivative signoff-repaired signoff-fast-repair-finish signoff-graded \
+        signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
 # changes, so a stage is redone on new content and never on a new file date.
@@ -223,13 +224,13 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 #
 # Global and detailed routing, the ECO stages and the sign-off command take eight threads, so
 # make -j 2 runs two of the jobs below at a time on the 15 cores, each job one make. Release
-# 1.0's flow gives the final database that the frozen checks of releases 1.3 and 1.4 compare
+# 1.0's flow gives the final database that the frozen checks of releases 1.3 to 1.5 compare
 # ports, pins and outline with; release 1.0 itself is withdrawn and not signed off here.
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-releases
 
-signoff-releases: signoff-source signoff-finish signoff-repair-finish signoff-compact-finish signoff-repaired \
-  signoff-derivative
+signoff-releases: signoff-source signoff-finish signoff-repair-finish signoff-compact-finish \
+  signoff-fast-repair-finish signoff-repaired signoff-derivative signoff-graded
 
 # Release 1.4's patched copy and netlist are made once, before the releases that read them, so
 # that no two makes run the netlist's synthesis at the same time.
@@ -250,6 +251,12 @@ signoff-repaired: signoff-finish signoff-repair-finish
 
 signoff-derivative: signoff-finish signoff-compact-finish
 	$(MAKE) --no-print-directory signoff-compact
+
+signoff-fast-repair-finish: signoff-source
+	$(MAKE) --no-print-directory fast-repair-finish
+
+signoff-graded: signoff-finish signoff-fast-repair-finish
+	$(MAKE) --no-print-directory signoff-fast-repair
 
 # the withdrawn releases 1.0 to 1.2, outside make signoff
 signoff-eco: signoff-finish

@@ -215,6 +215,20 @@ shift constraints keep the hold check of every scan hop, including the hops behi
 buffer words and the ring request and read data, so the chip's shift timing must take them from
 the release's shift views. The release has no spare cells.
 
+Release 1.5
+-----------
+
+Release 1.5 is the 125 MHz speed grade of release 1.4: release 1.4's function, registers and
+rules with release 1.2's clock and budgets (8.0 ns core period; at least 736 payload bits in every
+32 elements at four full lanes). Its top cell, ports, pin shapes, pin order and outline are those
+of releases 1.0 and 1.4, which its sign-off freezes against release 1.0's final database, so
+either grade fits the same slot. Its views are in ``grade/fast/repair/views/`` and come from run
+Q2 (run record Release 1.4, section Release 1.5, run Q2), which signed off with setup +0.023 ns at
+the slow corner, hold +0.038 ns inside the block and +0.120 ns on ``ring_out`` in ``shift`` at the
+fast corner, core clock insertion 2.165 ns and skew 0.522 ns (slow, extracted), static IR drop
+0.181% on VDD and 0.241% on VSS, and 69.89 mW on the ``workload`` activity. Like release 1.4 it
+keeps the hold check of every scan hop in its shift views, and it has no spare cells.
+
 Outline and pins
 ----------------
 

@@ -153,10 +153,12 @@ $(FASTR_BUILD)/6_1_balance.odb: $(FASTR_STAMPS)/balance.sha256
 fast-repair-route: $(FASTR_BUILD)/6_route.odb
 
 $(FASTR_STAMPS)/route.sha256: $(FASTR_BUILD)/6_1_balance.odb force
-	$(call fastr_stamp,$(FASTR_BUILD)/6_1_balance.odb $(FASTR_SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl)
+	$(call fastr_stamp,$(FASTR_BUILD)/6_1_balance.odb $(FASTR_SETUP_INPUTS) $(FASTR_DIR)/route.tcl \
+	  $(FASTR_DIR)/antenna_diodes.tcl flow/lane_groups.tcl)
 
+# release 1.0's routing stage with diodes of its own beside gates that still break the antenna rule
 $(FASTR_BUILD)/6_route.odb: $(FASTR_STAMPS)/route.sha256
-	$(call fastr_timed,6_route,$(FASTR_ENV) IN_DB=$(FASTR_BUILD)/6_1_balance.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
+	$(call fastr_timed,6_route,$(FASTR_ENV) IN_DB=$(FASTR_BUILD)/6_1_balance.odb OUT_DB=$@ $(OPENROAD) $(FASTR_DIR)/route.tcl)
 
 fast-repair-eco: $(FASTR_BUILD)/7_eco.odb
 
@@ -167,12 +169,13 @@ $(FASTR_STAMPS)/eco.sha256: $(FASTR_BUILD)/6_route.odb force
 $(FASTR_BUILD)/7_eco.odb: $(FASTR_STAMPS)/eco.sha256
 	$(call fastr_timed,7_eco,$(FASTR_ENV) IN_DB=$(FASTR_BUILD)/6_route.odb OUT_DB=$@ $(OPENROAD) flow/eco.tcl)
 
-# buffers after the slow drives of the last failing paths, routed in place
+# release 1.4's last stage, with the shift-hold ports measured in the stage
 fast-repair-eco-fix: $(FASTR_BUILD)/7_eco_fix.odb
 
 $(FASTR_STAMPS)/eco_fix.sha256: $(FASTR_BUILD)/7_eco.odb force
 	$(call fastr_stamp,$(FASTR_BUILD)/7_eco.odb $(FASTR_BUILD)/7_eco_slow.spef $(FASTR_BUILD)/7_eco_fast.spef \
-	  $(FASTR_SETUP_INPUTS) $(FASTR_DIR)/eco_fix.tcl flow/lane_groups.tcl flow/extract.tcl)
+	  $(FASTR_SETUP_INPUTS) $(FASTR_DIR)/eco_fix.tcl $(FASTR_DIR)/shift_hold_ports.tcl flow/lane_groups.tcl flow/extract.tcl \
+	  flow/spef_opens.py)
 
 $(FASTR_BUILD)/7_eco_fix.odb: $(FASTR_STAMPS)/eco_fix.sha256
 	$(call fastr_timed,7_eco_fix,$(FASTR_ENV) IN_DB=$(FASTR_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) $(FASTR_DIR)/eco_fix.tcl)

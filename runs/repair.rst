@@ -150,5 +150,87 @@ and detailed routing stopped after three antenna rounds with one violation left:
    Net: g_lane\[3\].element_write_data\[52\]
    Error: route.tcl, 61 route: 0 router violations and 1 antenna violations remain
 
-The next step is a repair of that net (a diode at its gate or a buffer that splits the wire) in a
-stage of the grade's own, then the ECO rounds, the last stage and sign-off.
+The violation was on the input of a hold delay cell, ``hold20416/A``: a piece of Metal2 joined to
+that pin alone had an area ratio of 291 against 200. Each antenna round had legalized its diode 42
+to 53 um below the gate, on another piece of the net, so three diodes were added and none of them
+protected the pin.
+
+Release 1.5, run Q2
+-------------------
+
+Q2 reruns Q1's routing stage with an antenna round of its own
+(``grade/fast/repair/route.tcl`` with ``antenna_diodes.tcl``). After the three rounds of
+``repair_antennas``, each pin that ``check_antennas`` still marks VIOLATED gets a diode set on its
+own instance, the other cells locked, and legalized beside it; the stage fails if a diode lands
+more than 10 um from its gate. Tried first on Q1's failed database in a scratch folder, and then in
+the stage::
+
+   antenna diode: gate_diode_1_0 beside hold20416/A, 4.32 um from its gate
+   route: 2348 s
+
+with no router marker and no antenna violation left. The first attempt of the stage was lost: the
+stage's script was edited while the run read it, and OpenROAD, which reads a script as it runs,
+stopped at the last line on a shifted word (``invalid command name "ign_area}"``) after the
+database had been written, so make deleted it. The stage was run again unchanged.
+
+The extracted route read -0.449 ns. The ECO stage's first round read -0.004 ns and left 21 open
+nets, and its second, which routed them again, ended at -0.154 ns and +0.030 ns hold (fast). The worst
+path ran from lane 3's slot table to ``u_busy_monitor.busy`` through ``_50094_`` (an ``xnor2_1``
+taking 0.626 ns into 52 fF).
+
+The last stage (``grade/fast/repair/eco_fix.tcl``) is now release 1.4's, with the shift-hold ports
+measured in the stage instead of listed from a run: a process of its own loads the shift
+constraints with only the fast corner (``grade/fast/repair/shift_hold_ports.tcl``) and lists the
+output ports under 0 ns. On N3's last-stage database that probe read ``ring_out`` at -0.010 ns
+where sign-off read +0.047 ns, so it reads about 55 ps low, and a port it passes keeps that in
+sign-off. On Q2 it listed no port. The stage buffered the three slow drives above 0.45 ns on paths
+under 0.02 ns (``_41100_``, ``_50094_``, ``_53149_``) and the three scan-input delay cells with
+loads 500 um or more away, found no register clock pin above 0.130 ns of slew at the slow corner,
+and routed the eight clock nets that its first route left open again::
+
+   before slow: setup wns -0.154 tns -0.154, hold wns 0.175 tns 0.000
+   after slow: setup wns 0.023 tns 0.000, hold wns 0.175 tns 0.000
+   after fast: setup wns 2.383 tns 0.000, hold wns 0.038 tns 0.000
+
+``make signoff-fast-repair SIGNOFF_FLAGS=--record`` then ran the own checks and ``signoff run
+signoff/ilama_evb_fast_repair.toml --record``::
+
+   SIGNOFF PASS ilama_evb_fast_repair: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (H10)
+     - Release 1.5 (Q2)
+   * - Setup, slow, ``func``
+     - +0.024 ns
+     - +0.023 ns
+   * - Hold, fast, ``func`` and ``shift``
+     - +0.051 ns
+     - +0.038 ns
+   * - Core clock insertion, skew (slow, own clock check)
+     - 2.240 ns, 0.384 ns
+     - 2.165 ns, 0.522 ns
+
+Q2's other sign-off figures: shift hold on ``ring_out`` +0.120 ns (fast), clock slew 71 ps at worst
+(typical), static IR drop 0.181% on VDD and 0.241% on VSS, 69.89 mW on the ``workload`` activity,
+58.7% utilization after routing.
+
+The own checks passed on the final database: the floorplan (11 of 11), the four-state reset
+simulation, the shift simulation through 13 chains of 10,492 flops, the clock check and the
+Gray-bus check. The hand-off views were built (``make fast-repair-handoff-build``) and copied into
+``grade/fast/repair/views`` before the run, since sign-off compares them with the committed ones.
+
+The last stage was changed after Q2's run for the compact derivative (run K7 of its record: a
+driver is now kept by its pin, not its net, and a port may be driven by a delay cell). Run again
+from Q2's ECO database with the changed script, it gave Q2's last-stage database, final DEF, GDS
+and database again, byte for byte (sha256 ``b48aeb22...`` for the DEF), so the record stands for
+the committed script. ``make fast-repair-handoff`` then built the views and passed their checks
+(``MANIFEST.new: 20 views checked``), and the text views equal those committed. ``signoff run
+signoff/ilama_evb_fast_repair.toml -j 8 --release --out build/signoff_fast_repair_release``::
+
+   SIGNOFF PASS ilama_evb_fast_repair: 32 passed; not applicable: levels, faults
+
+Not run on release 1.5: the timed skew run, the kit's extra DRC rules, and ``make signoff`` from
+a clean clone.

@@ -47,6 +47,22 @@ ilama_evb_fast,setup_slack_ns,0.024023
 ilama_evb_fast,synth_cells,45722
 ilama_evb_fast,timed_endpoints,51057
 ilama_evb_fast,wire_length_um,4.12429e+06
+ilama_evb_fast_repair,bench_element_bits,23
+ilama_evb_fast_repair,bench_lane_mbps,2565.1
+ilama_evb_fast_repair,bench_latency_cycles,11
+ilama_evb_fast_repair,cell_area_um2,1.28802e+06
+ilama_evb_fast_repair,core_area_um2,4.24625e+06
+ilama_evb_fast_repair,die_area_um2,4.50649e+06
+ilama_evb_fast_repair,excepted_endpoints,2148
+ilama_evb_fast_repair,exceptions,33
+ilama_evb_fast_repair,hold_slack_ns,0.037621
+ilama_evb_fast_repair,max_delays_ns,4
+ilama_evb_fast_repair,period_ns,8
+ilama_evb_fast_repair,power_mw,69.8861
+ilama_evb_fast_repair,setup_slack_ns,0.02283
+ilama_evb_fast_repair,synth_cells,48402
+ilama_evb_fast_repair,timed_endpoints,54697
+ilama_evb_fast_repair,wire_length_um,4.3821e+06
 ilama_evb_repair,bench_element_bits,24
 ilama_evb_repair,bench_lane_mbps,2565.1
 ilama_evb_repair,bench_latency_cycles,11

@@ -1,3 +1,5 @@
+# The last stage of releases 1.5 and 1.3: release 1.4's (eco/repair/eco_fix.tcl), with the
+# shift-hold ports measured in the stage instead of listed from a run.
 source flow/setup.tcl
 # Eight threads, fixed, so that a run repeats exactly.
 set_thread_count 8
@@ -31,14 +33,15 @@ proc summary {stage} {
 set report [summary before]
 
 # Long drives on the last failing paths
-# The repair rounds of the ECO stage left the grade's first routed run 15 ps short, on paths
-# whose one slow stage is a small gate driving a long wire: a nor3_2 took 0.77 ns into
-# 85 fF before busy. Each stage of a path under the margin that takes more than the limit
-# below gets a buffer beside its driver, which takes the wire off the gate.
+# Each stage of a path under the margin that takes more than the limit below gets a buffer
+# beside its driver, which takes the wire off the gate, as in the speed grade's last stage.
 set margin 0.02
 set stage_limit 0.45
 set buffers 0
 set driven {}
+# Drivers are kept by pin: after insert_buffer the driver's pin is on the new net, so a net name
+# let run K7 of the compact derivative buffer one driver eight times over, once for each path.
+set driven_pins {}
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -66,7 +69,8 @@ foreach check $checks {
       set inst [$iterm getInst]
       set net [$iterm getNet]
       if {$delay > $stage_limit && ![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]
-          && [$net getName] ni $driven} {
+          && $pin_name ni $driven_pins} {
+        lappend driven_pins $pin_name
         lappend driven [$net getName]
         lassign [$iterm getAvgXY] found x y
         set name "eco_fix_buffer_[incr buffers]"
@@ -81,23 +85,47 @@ foreach check $checks {
 }
 puts "eco fix: $buffers buffers"
 
-# Shift hold at the ring chain's output
-# The core tree balanced on its global routes puts the test clock's mean arrival at 0.873 ns
-# at the fast corner, so scan_out[12], launched from the ring tree at 0.30 ns, missed its
-# shift hold by 13 ps in run H9. A delay cell goes ahead of its port buffer.
-set edits 0
-foreach port {scan_out[12]} {
-  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
-  if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
-    error "eco fix: $port has no port buffer"
+# Shift hold at the output ports
+# The shift outputs are timed from the test clock's mean arrival, which the core tree sets, and
+# a port launched from a short tree (ring_out, from the ring node's last delay flop) can miss its
+# hold at the fast corner: release 1.4's run N3 missed it by 41 ps. The ports are measured here,
+# in a process of their own with the shift constraints and only the fast corner loaded
+# (grade/fast/repair/shift_hold_ports.tcl), and each under the margin gets a delay cell ahead of
+# its port buffer. The probe reads lower than sign-off: on N3's last-stage database ring_out read
+# -0.010 ns in it and +0.047 ns in sign-off, so a margin of 0 leaves sign-off about 50 ps.
+set shift_hold_margin 0.0
+set shift_ports_file $report_dir/7_eco_fix_shift_ports.txt
+exec env IN_DB=$in_db SDC_SHIFT=$sdc_shift EXTRACT_PREFIX=$prefix SHIFT_PORTS_FILE=$shift_ports_file \
+  SHIFT_HOLD_MARGIN=$shift_hold_margin openroad -exit -no_init -no_splash grade/fast/repair/shift_hold_ports.tcl \
+  >@ stdout 2>@ stderr
+set channel [open $shift_ports_file]
+set shift_ports [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line ne ""} {
+    dict set shift_ports [lindex $line 0] [lindex $line 1]
   }
+}
+close $channel
+set edits 0
+# The delay cell goes ahead of the cell that drives the port: its buffer, or the delay cell that
+# the tree stage put after that buffer. One dlygate4sd1_1 gave ring_out 88 ps at the fast corner
+# in run N3; a port that the probe reads more than 50 ps under 0 gets a dlygate4sd3_1, about
+# 0.17 ns longer there. The shift budgets of these ports are 20 ns, and ring_out's 25 ns.
+dict for {port slack} $shift_ports {
+  set buffer [[[[$block findBTerm $port] getNet] getFirstOutput] getInst]
+  set master [[$buffer getMaster] getName]
+  if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+    error "eco fix: $port is driven by $master, neither a port buffer nor a delay cell"
+  }
+  set cell [expr {$slack < -0.05 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
   lassign [$buffer getLocation] x y
   set name "eco_fix_port_delay_[incr edits]"
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [[[$buffer findITerm A] getNet] getName] \
+  insert_buffer -buffer_cell $cell -net [[[$buffer findITerm A] getNet] getName] \
     -load_pins [list "[$buffer getName]/A"] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name $name -net_name ${name}_net
-  puts "eco fix: $name ahead of [$buffer getName] at $port"
+  puts [format "eco fix: %s (%s) ahead of %s at %s, shift hold %.3f ns in the probe" $name $cell \
+    [$buffer getName] $port $slack]
 }
 
 # The tree stage puts the scan inputs' delay cells after their port buffers, where one drove
@@ -125,30 +153,32 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock pins far from their branch buffer
-# Release 1.0's tree hangs a few flops straight on its last branch nets. A lane 1 crossing
-# flop 686 um from its branch buffer read 150.3 ps of clock slew at the typical corner in
-# run H9 (at most 150 ps). Each register clock pin more than 400 um from its driver gets a
-# buffer beside it.
+# Clock pins with a slow edge
+# Sign-off bounds the clock slew at register pins to 150 ps at the typical corner. In run N3
+# g_lane[1].u_event_buffer.read_data[20]/CLK read 161 ps there and 190 ps at the slow corner,
+# at the end of a long leaf wire. Each register clock pin over the slow-corner bound below,
+# about 110 ps at the typical corner, gets a buffer beside it.
+set clock_slew_limit 0.130
 foreach pin [all_registers -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getInst] getMaster] eq "NULL"
       || [[[$iterm getInst] getMaster] isBlock]} {
     continue
   }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
-  lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
-  if {abs($driver_x - $x) + abs($driver_y - $y) > 400 * $dbu} {
-    set name "eco_fix_clock_buffer_[incr edits]"
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
-      -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name $name -net_name ${name}_net
-    [$iterm getNet] setSigType CLOCK
-    puts [format "eco fix: %s before %s, %.0f um from %s" $name [get_full_name $pin] \
-      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [$net getName]]
-  }
+  set name "eco_fix_clock_buffer_[incr edits]"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+    -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  [$iterm getNet] setSigType CLOCK
+  puts [format "eco fix: %s before %s, clock slew %.3f ns on %s" $name [get_full_name $pin] $slew \
+    [$net getName]]
 }
 puts "eco fix: $edits port and clock edits"
 
