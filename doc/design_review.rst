@@ -316,7 +316,8 @@ and the crossing bounds and the shift mode are unchanged.
        strip's groups join its region and serve its lane, and the north groups go in after the
        north regions are removed.
      - The floorplan check's ``spares`` item (run K3: 82 groups, 3 or 4 in each pair channel,
-       every cell within 139.8 um of a group)
+       every cell within 139.8 um of a group; run K7, on release 1.4's netlist: 85 groups, every
+       cell within 139.6 um)
    * - 33
      - A plain reset flop created after scan replacement has no scan pins and no
        ``scan_domain`` property. The scan check and the shift simulation see only stitched
@@ -335,7 +336,8 @@ and the crossing bounds and the shift mode are unchanged.
      - Minor
      - The derivative states its own outline and utilization, the figures are corrected, and the
        plan names the north band and the centre column.
-     - The floorplan check's ``utilization`` item at the derivative's 64% (run K3: 63.8%)
+     - The floorplan check's ``utilization`` item at the derivative's 64% (run K3: 63.8%; run K7,
+       on release 1.4's netlist in the same outline: 65.8%)
    * - 35
      - Lane 0 locked at offset 0, a fragment with count 4 (S = 34), a slip of 5 bits, and the
        next marker completing on the 35th word after the count word. The aligner protects

@@ -115,16 +115,16 @@ sign-off. As for release 1.1, the sections that follow give release 1.0's figure
 Release 1.3
 -----------
 
-Release 1.3 is release 1.1's function, clocks, modes, ports and pin order in a smaller outline,
+Release 1.3 is release 1.4's function, clocks, modes, ports and pin order in a smaller outline,
 for chips that give the block a smaller slot. It is the first release that carries spare cells,
 so a fix to its function can be made in metal alone. Releases 1.0, 1.1 and 1.2 carry no spare
-cells, and a fix to any of them needs new base layers.
+cells, nor do releases 1.4 and 1.5, and a fix to any of them needs new base layers.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Releases 1.0 to 1.2
+     - Releases 1.0 to 1.2, 1.4 and 1.5
      - Release 1.3
    * - Die
      - 2685.12 x 1678.32 um (4,506,491 um2)
@@ -134,15 +134,22 @@ cells, and a fix to any of them needs new base layers.
      - Same edges, layer and order; new positions, each group centred under its own part of the
        macro row; event pins at a 2.40 um pitch
    * - Abstract, timing models, constraints and parasitics
-     - ``views/``, ``eco/busy_release/views/`` and ``grade/fast/views/``
+     - ``views/``, ``eco/busy_release/views/``, ``grade/fast/views/``, ``eco/repair/views/`` and
+       ``grade/fast/repair/views/``
      - Its own, in ``derivative/compact/views/``
    * - Spare cells
      - None
-     - 82 groups, 1.27% of the standard-cell area
+     - 85 groups, 1.23% of the standard-cell area
+   * - Lane clock insertion
+     - About 0.6 ns at the slow corner
+     - About 0.55 ns more: five buffers between each lane clock port and its tree
 
-The clock periods and port budgets are release 1.0's. Its clock trees, insertion delays, chain
+The clock periods and port budgets are release 1.4's. Its clock trees, insertion delays, chain
 lengths and static drop come from its own implementation, recorded in the run record of
-release 1.3. The derivative is not yet signed off, and its views are not yet in the repository.
+release 1.3 (run K7), which signed off with setup +0.019 ns at the slow corner, hold +0.050 ns
+inside the block and +0.258 ns on ``ring_out`` in ``shift`` at the fast corner, core clock
+insertion 2.698 ns and skew 0.576 ns (slow, extracted), lane clock insertion 1.222 ns at most,
+static IR drop 0.278% on VDD and 0.231% on VSS, and 66.71 mW on the ``workload`` activity.
 
 Spare cells
 ~~~~~~~~~~~

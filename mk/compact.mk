@@ -110,15 +110,16 @@ compact-power-sources: $(COMPACT_BUILD)/3_pdn.odb
 
 # clock trees, routing, repair rounds and fill: release 1.0's stages with the speed grade's tree
 # stages, which keep branch buffers on their own side of the macros and balance the core tree
-.PHONY: compact-cts compact-skew compact-trunk compact-grt compact-balance compact-route compact-eco compact-eco-fix compact-finish
+.PHONY: compact-cts compact-skew compact-trunk compact-grt compact-balance compact-route compact-eco compact-eco-fix \
+  compact-eco-move compact-finish
 
 compact-cts: $(COMPACT_BUILD)/5_cts.odb
 
 $(COMPACT_STAMPS)/cts.sha256: $(COMPACT_BUILD)/4_spares.odb force
-	$(call compact_stamp,$(COMPACT_BUILD)/4_spares.odb $(COMPACT_SETUP_INPUTS) flow/cts.tcl flow/lane_groups.tcl)
+	$(call compact_stamp,$(COMPACT_BUILD)/4_spares.odb $(COMPACT_SETUP_INPUTS) $(COMPACT_DIR)/cts.tcl flow/lane_groups.tcl)
 
 $(COMPACT_BUILD)/5_cts.odb: $(COMPACT_STAMPS)/cts.sha256
-	$(call compact_timed,5_cts,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/4_spares.odb OUT_DB=$@ $(OPENROAD) flow/cts.tcl)
+	$(call compact_timed,5_cts,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/4_spares.odb OUT_DB=$@ $(OPENROAD) $(COMPACT_DIR)/cts.tcl)
 
 compact-skew: $(COMPACT_BUILD)/5_1_skew.odb
 
@@ -159,10 +160,12 @@ $(COMPACT_BUILD)/6_1_balance.odb: $(COMPACT_STAMPS)/balance.sha256
 compact-route: $(COMPACT_BUILD)/6_route.odb
 
 $(COMPACT_STAMPS)/route.sha256: $(COMPACT_BUILD)/6_1_balance.odb force
-	$(call compact_stamp,$(COMPACT_BUILD)/6_1_balance.odb $(COMPACT_SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl)
+	$(call compact_stamp,$(COMPACT_BUILD)/6_1_balance.odb $(COMPACT_SETUP_INPUTS) $(FASTR_DIR)/route.tcl \
+	  $(FASTR_DIR)/antenna_diodes.tcl flow/lane_groups.tcl)
 
+# release 1.5's routing stage, with diodes beside gates that still break the antenna rule
 $(COMPACT_BUILD)/6_route.odb: $(COMPACT_STAMPS)/route.sha256
-	$(call compact_timed,6_route,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/6_1_balance.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
+	$(call compact_timed,6_route,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/6_1_balance.odb OUT_DB=$@ $(OPENROAD) $(FASTR_DIR)/route.tcl)
 
 compact-eco: $(COMPACT_BUILD)/7_eco.odb
 
@@ -177,18 +180,31 @@ compact-eco-fix: $(COMPACT_BUILD)/7_eco_fix.odb
 
 $(COMPACT_STAMPS)/eco_fix.sha256: $(COMPACT_BUILD)/7_eco.odb force
 	$(call compact_stamp,$(COMPACT_BUILD)/7_eco.odb $(COMPACT_BUILD)/7_eco_slow.spef $(COMPACT_BUILD)/7_eco_fast.spef \
-	  $(COMPACT_SETUP_INPUTS) $(FAST_DIR)/eco_fix.tcl flow/lane_groups.tcl flow/extract.tcl)
+	  $(COMPACT_SETUP_INPUTS) $(FASTR_DIR)/eco_fix.tcl $(FASTR_DIR)/shift_hold_ports.tcl flow/lane_groups.tcl flow/extract.tcl \
+	  flow/spef_opens.py)
 
+# release 1.5's last stage: release 1.4's, with the shift-hold ports measured in the stage
 $(COMPACT_BUILD)/7_eco_fix.odb: $(COMPACT_STAMPS)/eco_fix.sha256
-	$(call compact_timed,7_eco_fix,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) $(FAST_DIR)/eco_fix.tcl)
+	$(call compact_timed,7_eco_fix,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/7_eco.odb OUT_DB=$@ $(OPENROAD) $(FASTR_DIR)/eco_fix.tcl)
+
+# buffers of the last failing paths that legalization put far off their path, set back on it
+compact-eco-move: $(COMPACT_BUILD)/7_eco_move.odb
+
+$(COMPACT_STAMPS)/eco_move.sha256: $(COMPACT_BUILD)/7_eco_fix.odb force
+	$(call compact_stamp,$(COMPACT_BUILD)/7_eco_fix.odb $(COMPACT_BUILD)/7_eco_fix_slow.spef $(COMPACT_BUILD)/7_eco_fix_fast.spef \
+	  $(COMPACT_SETUP_INPUTS) $(COMPACT_DIR)/eco_move.tcl flow/lane_groups.tcl flow/extract.tcl flow/spef_opens.py)
+
+$(COMPACT_BUILD)/7_eco_move.odb: $(COMPACT_STAMPS)/eco_move.sha256
+	$(call compact_timed,7_eco_move,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/7_eco_fix.odb OUT_DB=$@ $(OPENROAD) \
+	  $(COMPACT_DIR)/eco_move.tcl)
 
 compact-finish: $(COMPACT_BUILD)/final.odb
 
-$(COMPACT_STAMPS)/finish.sha256: $(COMPACT_BUILD)/7_eco_fix.odb force
-	$(call compact_stamp,$(COMPACT_BUILD)/7_eco_fix.odb $(COMPACT_SETUP_INPUTS) flow/finish.tcl)
+$(COMPACT_STAMPS)/finish.sha256: $(COMPACT_BUILD)/7_eco_move.odb force
+	$(call compact_stamp,$(COMPACT_BUILD)/7_eco_move.odb $(COMPACT_SETUP_INPUTS) flow/finish.tcl)
 
 $(COMPACT_BUILD)/final.odb: $(COMPACT_STAMPS)/finish.sha256
-	$(call compact_timed,8_finish,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/7_eco_fix.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
+	$(call compact_timed,8_finish,$(COMPACT_ENV) IN_DB=$(COMPACT_BUILD)/7_eco_move.odb OUT_DB=$@ $(OPENROAD) flow/finish.tcl)
 
 # The scan check seen to fail: one spare flop taken by a fix and left off the chains
 .PHONY: compact-spare-demo

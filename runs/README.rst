@@ -629,6 +629,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0 (1 antenna)
      - 48,410
      -
+   * - Q2
+     - ``8e82ded`` (14)
+     - release 1.5, own antenna round, GDS, last stage, ``signoff --record``
+     - +0.023
+     - 0.000
+     - +0.038 (fast)
+     - 0.522
+     - 0
+     - 0
+     - 48,402
+     - 1.288
+   * - K7
+     - recorded in this commit (12)
+     - release 1.4's netlist: GDS, last stage, move stage, ``signoff --record``
+     - +0.019
+     - 0.000
+     - +0.050 (fast)
+     - 0.576
+     - 0
+     - 0
+     - 48,402
+     - 1.291
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -678,7 +700,10 @@ then recorded. K1 to K3 are placed figures with ideal clocks; K1's are unrepaire
 K3's after the placed repair, and K3's overflow that of the trial route without the clock and
 test enable nets. K4's WNS, TNS and hold are those of its first global route, its skew the
 branch stage's spread with placement parasitics. K6's are the ECO stage's after its second round,
-from its own extraction. K3's cells and area include the 82 spare groups.
+from its own extraction. K3's cells and area include the 82 spare groups. K1 to K6 are on
+release 1.1's netlist, K7 on release 1.4's; K7's figures are those of its sign-off, its skew the
+own clock check's, its area the sign-off figure ``cell_area_um2`` and its cells the sign-off figure
+``synth_cells``.
 
 (13) Release 1.4 in ``build/ilama_evb_repair``, recorded in ``repair.rst``, with working-tree
 versions of ``eco/repair/`` that ``9f8538c`` recorded (N1 and N2 with the
@@ -687,6 +712,8 @@ their last stage run, N3's those of its sign-off, its area the sign-off figure
 ``cell_area_um2`` and its cells the synthesized netlist's.
 
 (14) Release 1.5 in ``build/ilama_evb_fast_repair``, recorded in ``repair.rst``, with N3's RTL.
+Q2's figures are those of its sign-off (``--record``), its skew the own clock check's, its area
+the sign-off figure ``cell_area_um2`` and its cells the sign-off figure ``synth_cells``.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

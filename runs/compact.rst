@@ -1,15 +1,19 @@
 Release 1.3, the compact derivative
 ===================================
 
-Release 1.3 is release 1.1's netlist in a smaller outline, with spare cells for metal-only fixes.
-``make compact-finish`` copies release 1.1's synthesized netlist into ``build/ilama_evb_compact``
-and runs release 1.0's stage scripts with release 1.0's constraints, the derivative's floorplan
+Release 1.3 is release 1.4's netlist in a smaller outline, with spare cells for metal-only fixes.
+``make compact-finish`` copies release 1.4's synthesized netlist into ``build/ilama_evb_compact``
+and runs release 1.0's stage scripts with release 1.4's constraints, the derivative's floorplan
 (``derivative/compact/floorplan.tcl``), its setup repair before the tree
-(``derivative/compact/place_repair.tcl``) and its spare cells (``derivative/compact/spares.tcl``).
-From the tree on it takes the speed grade's stages that keep the core tree's branches on their own
-side of the macros and balance it (``grade/fast/clock_skew.tcl``, ``clock_balance.tcl`` and
-``eco_fix.tcl``). Every run below was made in ``build/ilama_evb_compact``, four threads a stage up to
-the tree and eight from global routing on.
+(``derivative/compact/place_repair.tcl``), its spare cells (``derivative/compact/spares.tcl``) and
+its tree stage (``derivative/compact/cts.tcl``). From the tree on it takes the speed grade's
+stages that keep the core tree's branches on their own side of the macros and balance it
+(``grade/fast/clock_skew.tcl`` and ``clock_balance.tcl``), and release 1.5's routing stage and last
+stage (``grade/fast/repair/route.tcl`` and ``eco_fix.tcl``). Every run below was made in
+``build/ilama_evb_compact``, four threads a stage up to the tree and eight from global routing on.
+Runs K1 to K6 were made on release 1.1's netlist, before the derivative was rebased on release
+1.4 (section Release 1.4's netlist); their outline, regions and stages are the ones that K7 takes
+over, except where that section says otherwise.
 
 Outline
 -------
@@ -234,12 +238,154 @@ The grade's failing paths never started at a port. The stage also holds fixes ti
 grade's own runs (the shift hold of ``scan_out[12]``), so the derivative needs a last stage of its
 own, not the grade's. The routed database ``7_eco.odb`` is kept for it.
 
+Release 1.4's netlist (K7)
+--------------------------
+
+K7 is ``make compact-finish`` on release 1.4's netlist, 48,410 cells and 1,072,258 um2 after scan
+against release 1.1's 1,003,332 um2. The outline of the goal stays 2,431.20 x 1,519.56 um, so the
+starting utilization is 65.8% (the floorplan check's band is 64 +/- 2). The first floorplan
+stopped::
+
+   Error: floorplan.tcl, 443 floorplan: north regions would end at 1447.7 um, in the builder band
+
+At 58% the north regions now need 585.9 um of height, and the 90 um band above them, drawn for the
+builder, configuration and ring, no longer fits. Placement had put those in the centre column in K3
+and left the band nearly empty, so the band keeps at least ten rows (37.8 um; 41.58 um as drawn)
+for the buffers of the 34 north-edge ports, and the regions run from 861.84 to 1,447.74 um (57.5 to
+57.6% full, lane strips 57.0 to 58.5%). The floorplan check passed all 12 items on the spared
+database.
+
+Placement read -5.126 ns unrepaired (K3: -4.571 ns). The placed repair removed 0, 29 and 0
+chained cells in its rounds and met timing with ideal clocks (0.000 ns, hold -0.528 ns before the
+tree). The spare stage added 85 groups (1,020 cells, 13,880 um2, 1.23% of the standard cells), and
+no cell is farther than 139.6 um from a group centre. The placed picture
+(``doc/images/ilama_evb_compact_placed.png``) shows the north band full to the ten rows at the top
+and the centre column holding the builder. The trial route without the trees was not run again on
+this netlist; the global route of the stage with the trees (below) stands in its place.
+
+The tree stage then stopped on the first macro::
+
+   Error: cts.tcl, 125 cts: no branch of core_clk within 300.0 um of g_lane\[0\].u_event_buffer.u_high.u_macro has room
+
+Release 1.0's stage hangs each SRAM's clock buffer on the branch net two levels above the nearest
+register leaf, so that the SRAM is clocked one stage ahead of the flops around it, and needs a
+branch net with fewer than eight loads. With release 1.4's flops every such net within 300 um was
+full, and a probe that widened the search to 600 um stopped the same way. The derivative's tree
+stage (``derivative/compact/cts.tcl``) therefore doubles the nearest leaf's branch buffer one level
+up: a copy on the net above it, at the macro's pins, drives the macro's buffer, which keeps the
+stage count. All eight macros took such a copy, their buffers 51 to 142 um from the leaf. The
+stage ended at -0.024 ns setup and +0.080 ns hold; the branch stage narrowed the core arrivals to
+a spread of 0.407 ns and added nine port delay cells for shift hold.
+
+Global routing took one series of extra iterations and 637 s and ended without overflow (Metal2
+61.5%, Metal3 49.9%); its repair rounds ended at -0.096 ns setup and +0.051 ns hold (fast). The
+balance stage took the core arrivals on the global routes from a spread of 0.867 to 0.374 ns.
+Detailed routing took 1,678 s: one antenna round with 71 diodes left no violation and no marker.
+The extracted route read -1.042 ns setup and -0.013 ns hold; the ECO stage's two rounds ended at
+-0.228 ns and +0.051 ns, with 17 pins over the flow's own 1.0 ns slew margin::
+
+   round 2 slow: setup wns -0.228 tns -0.407, hold wns 0.172 tns 0.000
+   round 2 fast: setup wns 2.296 tns 0.000, hold wns 0.051 tns 0.000
+
+The derivative's last stage is now release 1.5's (``grade/fast/repair/eco_fix.tcl``), which
+stopped twice before it ran through:
+
+* On its first run it buffered one driver, ``_59130_``, eight times over, once for each failing
+  path through it: it kept the drivers it had buffered by net name, and after ``insert_buffer``
+  the driver sits on the new net. It now keeps them by pin. The run was stopped.
+* Its port probe listed ``ring_out`` (-0.054 ns) and ``scan_out[10]`` to ``scan_out[12]`` (-0.068 to
+  -0.139 ns), and the stage stopped on ``ring_out has no port buffer``: the tree stage's own port
+  delay cell drives that port here. A port may now be driven by a buffer or a delay cell, and a
+  port that the probe reads more than 50 ps under 0 gets a ``dlygate4sd3_1``.
+
+Then it added 13 buffers after slow drives, four port delay cells, four buffers after the scan
+inputs' delay cells with far loads, and nine clock buffers at register clock pins above 130 ps
+of slew at the slow corner (one of them 448 ps on ``u_ring_node.request_data[3]``, on the ring
+tree). It ended at -0.222 ns and +0.050 ns hold (fast), on the 4.0 ns bound of the ring request
+crossing into ``u_ring_bridge.read_data``. The path ran from ``u_ring_node.request_addr[0]`` through
+the read-mux select tree, and three of its buffers sat far off it: ``wire19552`` at (1126, 193) um
+between a driver and a load at y 805 and 790, and ``wire19434`` and ``wire19433`` at y 280 and 272
+between gates at y 733 and 752, so the wire ran down the channels to the south end of the macro
+row and back. The ECO stage had added them, and with the north band full, legalization had put
+them there.
+
+A stage of the derivative's own after the last stage (``derivative/compact/eco_move.tcl``, ``make
+compact-eco-move``) takes each run of buffers on a path under 0.02 ns, and when one of them lies
+more than 100 um outside the box of the run's driver and loads, spreads the run evenly from the
+driver toward the centre of those loads; it then gives each combinational cell on those paths
+whose stage takes more than 0.30 ns the next drive strength of its cell. Its first version moved
+only single buffers off their own box, moved ``wire19552`` alone and was stopped; with runs of
+buffers it moved 6 buffers in two runs, and with that alone the stage ended at -0.005 ns on the
+same select tree (an ``and2_1`` taking 0.427 ns and ``buf_2`` fanout buffers at 0.35 ns). With
+the resizing it moved the 6 buffers, resized 7 cells and ended::
+
+   before slow: setup wns -0.222 tns -0.227, hold wns 0.172 tns 0.000
+   after slow: setup wns 0.019 tns 0.000, hold wns 0.172 tns 0.000
+   after fast: setup wns 2.498 tns 0.000, hold wns 0.050 tns 0.000
+
+The routed design is in ``doc/images/ilama_evb_compact_routed.png`` (``scripts/routed_picture.py``
+on its GDS).
+
+``make signoff-compact SIGNOFF_FLAGS=--record`` on that database: every own check passed (the
+floorplan check all 12 items, reset, shift through 13 chains of 10,492 flops, clocks, Gray buses),
+and the sign-off command failed one item::
+
+   FAIL  clocks       24 of 25 items passed, 286 s
+   port_skew/shift/slow_1p08V_125C/test_clk: 1.4208 ns (at most 1.2),
+     g_lane[3].u_elastic_buffer.storage[45]/CLK at 0.553, mean 1.974; 1516 of 5781 port registers over
+   SIGNOFF FAIL ilama_evb_compact (not signed off): 30 passed; failed: clocks
+
+with setup +0.019 ns, hold +0.033 ns, IR drop 0.278% and 66.68 mW. In shift the test clock
+drives every tree, and the registers on port paths must lie within 3% of its 40 ns period of their
+mean arrival. The derivative's core tree is later than release 1.4's (the port registers' mean
+1.974 ns against 1.487 ns), and the lane trees are not. The derivative's move stage therefore also
+puts five ``buf_2`` cells between each lane clock's port and its root (about 0.55 ns at the slow
+corner); each lane keeps its tree and its spread, and every scan chain holds the flops of one
+clock only. The stage run again with them ended as before (+0.019 ns setup, +0.050 ns hold),
+and ``make signoff-compact SIGNOFF_FLAGS=--record`` on the new final database passed::
+
+   PASS  clocks       25 of 25 items passed, 274 s
+   SIGNOFF PASS ilama_evb_compact: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (K7)
+   * - Setup, slow, ``func``
+     - +0.019 ns
+   * - Hold, fast, ``func`` and ``shift``
+     - +0.050 ns
+   * - Shift hold at the ports, fast
+     - ``ring_out`` +0.258 ns, ``scan_out[12]`` +0.171 ns
+   * - Core clock insertion, skew (slow, own clock check)
+     - 2.698 ns (limit 2.7), 0.576 ns (limit 0.6, aim 0.5)
+   * - Lane clock insertion, skew (slow)
+     - 1.222 ns, 0.052 ns at worst
+   * - Port registers in ``shift``, slow
+     - 1.198 ns from the mean at worst (at most 1.2)
+   * - Clock slew, typical
+     - 102 ps at worst
+   * - Static IR drop, VDD and VSS
+     - 0.278%, 0.231%
+   * - Power, ``workload``
+     - 66.71 mW
+   * - Utilization after routing
+     - 72.2%
+
+Every own check passed: the floorplan check (12 of 12), the reset simulation, the shift simulation
+through 13 chains of 10,492 flops, the clock check and the Gray-bus check. Three margins are
+thin and stand as signed off: the core tree's insertion is 2 ps under its limit and its skew
+above the aim of 0.5 ns, and the port registers in ``shift`` lie 2 ps inside their bound. The
+hand-off views were built and copied into ``derivative/compact/views`` before the run.
+
 What was not done
 -----------------
 
-The derivative has no final database yet, so no own check on a final database, no sign-off run,
-no hand-off views, no timed skew run and no extra DRC rules have run on it, and ``make signoff``
-of all four releases has not been run from a clean clone. The four-release schedule of ``make
-signoff`` was checked only by a dry run with the recorded stage times (about 16,200 s estimated).
-The spare groups take 1.27% of the standard-cell area, above the plan's 1%, because the grid
-keeps every cell within 140 um of a group centre.
+Not run on release 1.3: the timed skew run on its final netlist, the kit's extra DRC rules on its
+GDS, the trial global route without the trees on release 1.4's netlist (K3's was on release 1.1's),
+and ``make signoff`` of releases 1.4, 1.5 and 1.3 from a clean clone, whose schedule is untimed.
+The spare groups take 1.23% of the standard-cell area, above the plan's 1%, because the grid
+keeps every cell within 140 um of a group centre. The scan-output delay cells of the last stage
+were sized before the lane clocks were delayed, so ``scan_out[10]`` and ``scan_out[11]`` now keep
+about 0.44 ns of shift hold, more than they need.

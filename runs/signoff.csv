@@ -31,6 +31,22 @@ ilama_evb_busy_release,setup_slack_ns,0.022298
 ilama_evb_busy_release,synth_cells,45722
 ilama_evb_busy_release,timed_endpoints,51057
 ilama_evb_busy_release,wire_length_um,4.09609e+06
+ilama_evb_compact,bench_element_bits,24
+ilama_evb_compact,bench_lane_mbps,2565.1
+ilama_evb_compact,bench_latency_cycles,11
+ilama_evb_compact,cell_area_um2,1.29135e+06
+ilama_evb_compact,core_area_um2,3.45907e+06
+ilama_evb_compact,die_area_um2,3.69435e+06
+ilama_evb_compact,excepted_endpoints,2148
+ilama_evb_compact,exceptions,33
+ilama_evb_compact,hold_slack_ns,0.050346
+ilama_evb_compact,max_delays_ns,4
+ilama_evb_compact,period_ns,8.51
+ilama_evb_compact,power_mw,66.7056
+ilama_evb_compact,setup_slack_ns,0.019328
+ilama_evb_compact,synth_cells,48402
+ilama_evb_compact,timed_endpoints,54697
+ilama_evb_compact,wire_length_um,4.38274e+06
 ilama_evb_fast,bench_element_bits,23
 ilama_evb_fast,bench_lane_mbps,2565.1
 ilama_evb_fast,bench_latency_cycles,11

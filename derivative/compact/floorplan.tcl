@@ -428,9 +428,12 @@ foreach inst [$block getInsts] {
 # the height of the largest, as full as the lane strips. Filled to 60% in the first trial, they
 # left the placer about one point of room in them once it counted pin density, and the logic
 # of north1 was pushed to the region's four corners around an empty middle (-11.3 ns placed).
-# The band above them and the centre column hold the builder, configuration and ring.
+# The builder, configuration and ring are placed in the centre column (run K3: the band above
+# the regions was nearly empty), so the band along the north edge keeps only ten rows for the
+# buffers of the 34 north-edge ports. Release 1.4's netlist needs 577 um of north regions at
+# 58%, which a band of 90 um no longer leaves room for in the outline of the goal.
 set north_fill [env_or NORTH_FILL 0.58]
-set builder_band 90.0
+set builder_band [expr {10 * $row_height}]
 set north_y0 [snap_up [expr {$macro_y + $macro_height + $halo_end}] $core_y0 $row_height]
 set north_height 0.0
 foreach lane {0 1 2 3} {
