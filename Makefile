@@ -111,11 +111,14 @@ model:
 
 ci-flow: synth floorplan pdn place check-floorplan
 
-# continuous integration: the function checks of release 1.4 and of the derivative beside the
-# flow of release 1.4 through placement. Releases 1.0 to 1.2 are withdrawn, and their targets
-# below are kept outside CI.
+# continuous integration: the function checks of release 1.4 and of the derivative and the
+# protocol models beside the flow of release 1.4 through placement. Releases 1.0 to 1.2 are
+# withdrawn, and their targets below are kept outside CI.
 ci:
-	$(MAKE) -j 4 ci-function-repair ci-function-compact ci-layout
+	$(MAKE) -j 4 ci-function-repair ci-function-compact ci-layout ci-model
+
+ci-model:
+	$(MAKE) -C murphi all planted BUILD=$(CURDIR)/build/murphi THREADS=2
 
 ci-function-repair: repair-source repair-synth
 	signoff run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_repair

@@ -386,12 +386,9 @@ and the crossing bounds and the shift mode are unchanged.
        head behind the window is dropped when another head lies inside or ahead of the window or a
        present lane has no head, and rule 4 is applied only when every head lies ahead of the
        window, or behind it with every present lane holding a head (rule 3). The
-       ``event_messages`` model still sends a late fragment's crossing again when the numbers then
-       step back, or when another lane's fragment carries a corrupted crossing, and both are
-       excluded there as limits. It also fails, as an open miss, on a fragment later than the next
-       event (a lane more than ``TIMEOUT`` behind), and on a copy of the model with that excluded,
-       on a corrupted crossing without any late fragment (the Specification, section Protocol
-       models).
+       ``event_messages`` model reports no crossing sent twice while every waited lane delivers
+       within the wait, outside the stated limits (a corrupted crossing sent, a fragment lost just
+       before a step back). A lane more than ``TIMEOUT`` behind is not followed by the model.
      - ``lanes`` run, ``event_messages`` model (release 1.1's rules as its variant 2 send a
        crossing in two events)
    * - 40

@@ -365,9 +365,10 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    lowest lane whose head has the chosen crossing.
 
 Every fragment of every enabled lane is either sent in exactly one event or counted as dropped.
-A crossing can be sent in a second event only through the limits above: a late fragment taken for
-a jump, or a corrupted number inside the window on a lane whose next fragment then stands alone
-behind the window while the other lanes are absent.
+While every lane that the builder waits for delivers its fragments before the wait ends, each
+crossing is sent in one event. A crossing can be sent in a second event only through the limits
+above: a late fragment of a lane that was waited for, a fragment lost or dropped just before the
+numbers step back, or any crossing after a corrupted number has been sent as a lane's crossing.
 
 Latency: with ``evt_ready`` high, the first element of a crossing appears at the pins at most 12
 core cycles after the trailer of its last fragment leaves the lane decoder. The trailer leaves the

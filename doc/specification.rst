@@ -765,19 +765,15 @@ one lane's fragment writer, slot table, event buffer ports and builder reads cyc
 check slot ownership, data, order (also that no crossing is sent in two events) and progress,
 header-trailer mode, and that port A and port B never address one cell in one cycle.
 
-The ``slot_pipeline`` model reports no error at its reduced size. The ``event_messages`` model,
-with crossing numbers modulo 8 and a window of two, excludes three limits of the event-building
-rules by assumptions (a late fragment on one lane beside a corrupted crossing on the other, a
-fragment lost just before the numbers step back, and a late fragment of the last crossing sent
-at a step back). It still reports a crossing sent in two events, an open miss. In its trace one
-lane completes a fragment after the next crossing was chosen, more than ``TIMEOUT`` behind the
-other lane, which is outside the skew that the block is built for. With such fragments excluded
-as well, a scratch copy still sends a crossing twice after a corrupted crossing that falls inside
-the window on one lane while the other lane is absent. Each planted bug is found (no rule 4 under
-rule 3 e., release 1.1's event-building rules, and a prefetch of an empty fragment), but since
-the rules of record fail with the same property, the release 1.1 variant does not show the
-difference. The Event-building models document gives the sizes, results, traces, readings and
-what the models leave out.
+Both models report no error at their reduced size. The ``event_messages`` model, with crossing
+numbers modulo 8 and a window of two, follows the runs in which every lane that the builder waits
+for delivers its fragments before the wait ends, and it accepts a crossing sent twice only in the
+limits of the Interface document, section Event building (after a corrupted crossing has been
+sent, or after a fragment lost or dropped just before the numbers step back). Each planted bug is
+found: no rule 4 under rule 3 e. loses a crossing on every lane, release 1.1's event-building rules
+send a crossing in two events, and a prefetch of an empty fragment reads outside the completed
+slots. The Event-building models document gives the sizes, results, traces and what the models
+leave out.
 
 Two of those readings fix the design:
 

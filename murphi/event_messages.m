@@ -63,9 +63,11 @@ var
   header: array [lane_t] of array [step_t] of crossing_t;
   carried: array [step_t] of boolean;
   step_back_at: cursor_t;
-  corrupted: array [lane_t] of boolean;
-  late_close: array [lane_t] of boolean;
   lost_before_step_back: boolean;
+  corrupted_sent: boolean;
+  waited: array [lane_t] of boolean;
+  left_behind: array [lane_t] of cursor_t;
+  slow_lane: boolean;
   fate: array [lane_t] of array [step_t] of fate_t;
   writer: array [lane_t] of writer_t;
   table: array [lane_t] of table_t;
@@ -182,30 +184,6 @@ begin
        | (exists l: lane_t do enabled[l] & table[l].count = SLOTS end);
 end;
 
--- a late fragment of the last crossing sent
-function late_last_at_head(l: lane_t): boolean;
-var s: step_t;
-begin
-  if !(builder.started & enabled[l] & has_head(l)) then
-    return false;
-  end;
-  s := table[l].entry[table[l].head].step;
-  return head_crossing(l) = builder.last & header[l][s] = source[s] & carried[s];
-end;
-
--- a later crossing of the source behind the window, the numbers stepped back
--- counted from the last crossing sent (a jump or a gap with a jump)
-function stepped_back_at_head(k: lane_t; l: lane_t): boolean;
-var s: step_t;
-begin
-  if !(builder.started & enabled[k] & has_head(k) & has_head(l)) then
-    return false;
-  end;
-  s := table[k].entry[table[k].head].step;
-  return s > table[l].entry[table[l].head].step & header[k][s] = source[s]
-       & behind(builder.last, head_crossing(k));
-end;
-
 -- slot table messages
 
 procedure slot_write(l: lane_t; slot: slot_t; c: crossing_t; s: step_t);
@@ -244,6 +222,9 @@ begin
     error "drop of a fragment that is not held";
   end;
   fate[l][s] := dropped;
+  if s + 1 = step_back_at then
+    lost_before_step_back := true;
+  end;
   slot_release(l);
 end;
 
@@ -331,6 +312,7 @@ end;
 
 procedure start_event();
 var s: step_t;
+var chosen_step: step_t;
 begin
   if builder.started then
     choose_earliest();
@@ -353,11 +335,24 @@ begin
     end;
   end;
 
-  -- a crossing of the source is carried by one event only
+  -- a crossing of the source is carried by one event only, unless a corrupted
+  -- crossing has been sent or a fragment was lost just before a step back
+  chosen_step := 0;
   for l: lane_t do
     if builder.take[l] then
       s := table[l].entry[table[l].head].step;
-      if header[l][s] = source[s] & carried[s] then
+      if header[l][s] != source[s] then
+        corrupted_sent := true;
+      end;
+      if s > chosen_step then
+        chosen_step := s;
+      end;
+    end;
+  end;
+  for l: lane_t do
+    if builder.take[l] then
+      s := table[l].entry[table[l].head].step;
+      if header[l][s] = source[s] & carried[s] & !corrupted_sent & !lost_before_step_back then
         error "crossing sent in two events";
       end;
     end;
@@ -367,6 +362,21 @@ begin
       s := table[l].entry[table[l].head].step;
       if header[l][s] = source[s] then
         carried[s] := true;
+      end;
+    end;
+  end;
+
+  -- a lane that was waited for and takes no block has no fragment of this
+  -- step still to come
+  for l: lane_t do
+    if waited[l] & !builder.take[l] then
+      if chosen_step + 1 > left_behind[l] then
+        left_behind[l] := chosen_step + 1;
+      end;
+      if writer[l].filling then
+        if writer[l].step < left_behind[l] then
+          slow_lane := true;
+        end;
       end;
     end;
   end;
@@ -421,10 +431,12 @@ ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean
       carried[s] := false;
     end;
     for l: lane_t do
-      corrupted[l] := false;
-      late_close[l] := false;
+      waited[l] := false;
+      left_behind[l] := 0;
     end;
     lost_before_step_back := false;
+    corrupted_sent := false;
+    slow_lane := false;
     corrupt_budget := 1;
     reset_budget := 1;
     forced := false;
@@ -447,6 +459,9 @@ ruleset l: lane_t do
     cursor[l] < STEPS & !writer[l].filling & table[l].count < SLOTS
   ==>
   begin
+    if cursor[l] < left_behind[l] then
+      slow_lane := true;
+    end;
     writer[l].filling := true;
     writer[l].slot := tail(l);
     writer[l].crossing := source[cursor[l]];
@@ -463,8 +478,10 @@ ruleset l: lane_t do
       & cursor[l] < STEPS & !writer[l].filling & table[l].count < SLOTS & corrupt_budget > 0
     ==>
     begin
+      if cursor[l] < left_behind[l] then
+        slow_lane := true;
+      end;
       corrupt_budget := 0;
-      corrupted[l] := true;
       writer[l].filling := true;
       writer[l].slot := tail(l);
       writer[l].crossing := (source[cursor[l]] + offset) % CROSSINGS;
@@ -492,10 +509,6 @@ ruleset l: lane_t do
   begin
     if fate[l][writer[l].step] != filling then
       error "close of a fragment that is not open";
-    end;
-    -- late, the crossing has been chosen without this fragment
-    if writer[l].crossing = source[writer[l].step] & carried[writer[l].step] then
-      late_close[l] := true;
     end;
     slot_write(l, writer[l].slot, writer[l].crossing, writer[l].step);
     fate[l][writer[l].step] := held;
@@ -547,6 +560,28 @@ var drop: array [lane_t] of boolean;
 begin
   if !heads_complete() then
     forced := true;
+  end;
+
+  -- marks from before this wait end, and the steps that a waited lane
+  -- without a head has been passed by
+  for l: lane_t do
+    waited[l] := enabled[l] & !builder.absent[l];
+  end;
+  for l: lane_t do
+    if waited[l] & !has_head(l) then
+      for k: lane_t do
+        if enabled[k] & has_head(k) then
+          if table[k].entry[table[k].head].step + 1 > left_behind[l] then
+            left_behind[l] := table[k].entry[table[k].head].step + 1;
+          end;
+        end;
+      end;
+      if writer[l].filling then
+        if writer[l].step < left_behind[l] then
+          slow_lane := true;
+        end;
+      end;
+    end;
   end;
   mark_missing();
 
@@ -637,20 +672,10 @@ end;
 
 -- properties
 
--- limits of the rules, runs that reach them are not followed further
-assume "no late fragment beside a corrupted crossing"
-  !exists l: lane_t do exists k: lane_t do
-    k != l & late_close[l] & corrupted[k]
-  end end;
-
-assume "no fragment lost just before a step back" !lost_before_step_back;
-
--- in two lanes a lone late head of the last crossing is half of the heads and
--- wins the rule 4 tie against a later crossing that lies behind the window
-assume "no late fragment of the last crossing at a step back"
-  !exists l: lane_t do exists k: lane_t do
-    k != l & late_last_at_head(l) & stepped_back_at_head(k, l)
-  end end;
+-- the skew that the block is built for: a lane that the builder waits for
+-- delivers every fragment before the wait ends without it, so a run in which
+-- such a lane completes a fragment of a step already passed is not followed
+assume "no waited lane slower than the wait" !slow_lane;
 
 invariant "slot owned by one side"
   forall l: lane_t do

@@ -641,7 +641,7 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 48,402
      - 1.288
    * - K7
-     - recorded in this commit (12)
+     - ``73b9aee`` (12)
      - release 1.4's netlist: GDS, last stage, move stage, ``signoff --record``
      - +0.019
      - 0.000
