@@ -365,10 +365,10 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    lowest lane whose head has the chosen crossing.
 
 Every fragment of every enabled lane is either sent in exactly one event or counted as dropped.
-While every lane that the builder waits for delivers its fragments before the wait ends, each
-crossing is sent in one event. A crossing can be sent in a second event only through the limits
-above: a late fragment of a lane that was waited for, a fragment lost or dropped just before the
-numbers step back, or any crossing after a corrupted number has been sent as a lane's crossing.
+While every lane that the builder waits for delivers its fragments before the wait ends, a
+crossing is sent in a second event only after a fragment was lost or dropped just before the
+numbers stepped back, or after a corrupted number was sent as a lane's crossing. A late fragment of
+a lane that was waited for can also have its crossing sent again, as rule 3 describes.
 
 Latency: with ``evt_ready`` high, the first element of a crossing appears at the pins at most 12
 core cycles after the trailer of its last fragment leaves the lane decoder. The trailer leaves the
