@@ -651,6 +651,17 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 48,402
      - 1.291
+   * - Z1
+     - ``4c524bf`` (15)
+     - release 1.4 in a clean clone, GDS, last stage, ``signoff --record``
+     - +0.029
+     - 0.000
+     - +0.047 (fast)
+     - 0.475
+     - 0
+     - 0
+     - 48,402
+     - 1.272
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -714,6 +725,11 @@ their last stage run, N3's those of its sign-off, its area the sign-off figure
 (14) Release 1.5 in ``build/ilama_evb_fast_repair``, recorded in ``repair.rst``, with N3's RTL.
 Q2's figures are those of its sign-off (``--record``), its skew the own clock check's, its area
 the sign-off figure ``cell_area_um2`` and its cells the sign-off figure ``synth_cells``.
+
+(15) Release 1.4 from ``make signoff`` in a new clone on a replaced machine, its top-level make
+stopped once the flows of releases 1.0 and 1.4 had started, then ``make signoff-repair`` by hand;
+recorded in ``repair.rst``, section Release 1.4 from a clean clone. Its figures are those of its
+sign-off, which equal N3's, its skew the own clock check's.
 
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 

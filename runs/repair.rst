@@ -135,8 +135,39 @@ repair-handoff``) and are committed in ``eco/repair/views``. The hand-off SDC wr
 query of another query's objects; it now writes such queries out as queries, and release 1.0's
 views built with it equal the committed ones byte for byte.
 
-Not run on release 1.4: the timed skew run on the final netlist (own row ``skew_sdf_checks``),
-the kit's extra DRC rules, and ``make signoff`` from a clean clone.
+The kit's extra DRC rules gave no marker in 862 rules on N3's GDS (``signoff run
+signoff/ilama_evb_extra_rules.toml --only drc -D build=build/ilama_evb_repair``, 2,268 s).
+
+Release 1.4 from a clean clone, run Z1
+--------------------------------------
+
+Z1 is ``make signoff SIGNOFF_FLAGS=--record`` in a new clone of ``4c524bf`` on a replaced
+machine, with an empty build folder. Its top-level make was stopped after 91 minutes, once it
+had started release 1.0's and release 1.4's flows, and the two flows ran on to their end: on
+this machine detailed routing took 3,674 s for release 1.0 and 3,855 s for release 1.4, against
+1,742 s and 1,838 s on the machine that this one replaced (in a run of the same targets that was
+cut off after detailed routing), and ``make -j 2`` takes releases 1.3 and 1.5 before release
+1.4's sign-off, so no sign-off would have finished in the six hours that the run had. Once both flows
+had ended, ``make signoff-repair SIGNOFF_FLAGS=--record`` ran in the same clone, and release
+1.5's flow (``make fast-repair-finish``) started beside it; it was stopped unfinished, and
+release 1.3's flow was not started.
+
+Release 1.4's stages took: placement 905 s, tree 555 s, global route 1,199 s, detailed route
+3,855 s, ECO 3,573 s, last stage 2,281 s, fill 36 s. Release 1.0's final DEF has the sha256 of
+F5's (``35ab762f...``). Release 1.4's sign-off::
+
+   SIGNOFF PASS ilama_evb_repair: 30 passed; not applicable: lock, levels, faults, record
+
+The lock check has nothing to compare outside the project's own workspace and reports N/A there;
+N3's run passed it. The 16 figures that ``--record`` wrote equal N3's in ``runs/signoff.csv``
+(the file was unchanged), the own checks passed (floorplan 11 of 11, reset, shift through 13
+chains of 10,492 flops, clocks, Gray buses), the 14 text views built from the database equal
+those committed in ``eco/repair/views`` byte for byte, and ``make repair-handoff`` passed
+(``MANIFEST.new: 20 views checked``). Z1's final DEF has the sha256 ``a5dea86f...``; N3's was not
+recorded, so the figures and the views are the comparison.
+
+Not run on release 1.4: the timed skew run on the final netlist, and ``make signoff`` from a clean
+clone to its end.
 
 Release 1.5, run Q1
 -------------------
