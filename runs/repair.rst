@@ -166,8 +166,26 @@ those committed in ``eco/repair/views`` byte for byte, and ``make repair-handoff
 (``MANIFEST.new: 20 views checked``). Z1's final DEF has the sha256 ``a5dea86f...``; N3's was not
 recorded, so the figures and the views are the comparison.
 
-Not run on release 1.4: the timed skew run on the final netlist, and ``make signoff`` from a clean
-clone to its end.
+A shortened timed skew run then ran on Z1's final database with the sign-off extraction (``make
+-f mk/skew.mk check-skew-sdf SKEW_ODB=build/ilama_evb_repair/final.odb
+SKEW_SPEF_DIR=build/signoff/ilama_evb_repair/parasitics SKEW_SEEDS="1 2" SKEW_CROSSINGS=400
+SKEW_JOBS=4 SKEW_TIMEOUT=5400``, 3,995 s). Its script writes the SDF with release 1.0's functional
+constraints, which differ from release 1.4's by one crossing exception and no delay. Icarus
+evaluates no timing check (own row ``skew_sdf_checks``), so it times delays only::
+
+   Case: 400 crossings, 400 events, lane words 7812 8176 7976 8054, late lanes started 3 words early for drift
+   corner seed  result simulated  wall     lane ppm (slip words)
+   slow   1     PASS   234.9 us   3856 s   +100 (0.78) +100 (0.82) -100 (0.80) +100 (0.81)
+   slow   2     PASS   235.0 us   3881 s   +100 (0.78) -100 (0.82) -100 (0.80) -100 (0.81)
+   fast   1     PASS   234.9 us   3767 s   +100 (0.78) +100 (0.82) -100 (0.80) +100 (0.81)
+   fast   2     PASS   235.0 us   3778 s   +100 (0.78) -100 (0.82) -100 (0.80) -100 (0.81)
+   check-skew-sdf: 4 of 4 runs passed
+
+At 400 crossings a lane slips by less than one word against a nominal lane; the default length
+of 2,100 crossings (about 4 words) was not run on release 1.4.
+
+Not run on release 1.4: the timed skew run at its default length, and ``make signoff`` from a
+clean clone to its end.
 
 Release 1.5, run Q1
 -------------------
