@@ -29,10 +29,11 @@ PDN_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(SETUP_INPUTS) flow/pdn.tcl
 PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/lane_groups.tcl
 
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
-        ci ci-function ci-function-eco ci-function-fast ci-layout ci-function-repair ci-layout-base \
+        ci ci-function ci-function-eco ci-function-fast ci-layout ci-function-repair ci-function-step-back ci-layout-base \
         ci-function-compact cts grt route eco finish power-sources check-clocks check-gray check-shift-final \
         signoff signoff-releases signoff-source signoff-finish signoff-repair-finish signoff-compact-finish signoff-eco \
         signoff-base signoff-grade signoff-derivative signoff-repaired signoff-fast-repair-finish signoff-graded \
+        signoff-graded-repair signoff-step-finish signoff-fast-step-finish signoff-stepped \
         signoff-run clean force
 
 # A stage's stamp holds the hash of its inputs and is rewritten only when that hash
@@ -111,11 +112,11 @@ model:
 
 ci-flow: synth floorplan pdn place check-floorplan
 
-# continuous integration: the function checks of release 1.4 and of the derivative and the
-# protocol models beside the flow of release 1.4 through placement. Releases 1.0 to 1.2 are
-# withdrawn, and their targets below are kept outside CI.
+# continuous integration: the function checks of release 1.6 and of the derivative and the
+# protocol models beside the flow of release 1.6 through placement. Releases 1.0 to 1.2, 1.4 and
+# 1.5 are withdrawn, and their targets below are kept outside CI.
 ci:
-	$(MAKE) -j 4 ci-function-repair ci-function-compact ci-layout ci-model
+	$(MAKE) -j 4 ci-function-step-back ci-function-compact ci-layout ci-model
 
 ci-model:
 	$(MAKE) -C murphi all planted BUILD=$(CURDIR)/build/murphi THREADS=2
@@ -124,8 +125,12 @@ ci-function-repair: repair-source repair-synth
 	signoff run $(REPAIR_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_repair
 	signoff run $(REPAIR_CONFIG) --early $(REPAIR_BUILD)/synth.v --out build/signoff_ci_repair_early
 
-ci-layout: repair-place repair-check-floorplan
-	signoff run $(REPAIR_CONFIG) --early $(REPAIR_BUILD)/4_place.odb --out build/signoff_ci_early
+ci-function-step-back: step-source step-synth
+	signoff run $(STEP_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_step_back
+	signoff run $(STEP_CONFIG) --early $(STEP_BUILD)/synth.v --out build/signoff_ci_step_back_early
+
+ci-layout: step-place step-check-floorplan
+	signoff run $(STEP_CONFIG) --early $(STEP_BUILD)/4_place.odb --out build/signoff_ci_early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function
@@ -227,18 +232,30 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 #
 # Global and detailed routing, the ECO stages and the sign-off command take eight threads, so
 # make -j 2 runs two of the jobs below at a time on the 15 cores, each job one make. Release
-# 1.0's flow gives the final database that the frozen checks of releases 1.3 to 1.5 compare
+# 1.0's flow gives the final database that the frozen checks of releases 1.3, 1.6 and 1.7 compare
 # ports, pins and outline with; release 1.0 itself is withdrawn and not signed off here.
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-releases
 
-signoff-releases: signoff-source signoff-finish signoff-repair-finish signoff-compact-finish \
-  signoff-fast-repair-finish signoff-repaired signoff-derivative signoff-graded
+signoff-releases: signoff-source signoff-finish signoff-step-finish signoff-fast-step-finish \
+  signoff-compact-finish signoff-stepped signoff-graded signoff-derivative
 
-# Release 1.4's patched copy and netlist are made once, before the releases that read them, so
-# that no two makes run the netlist's synthesis at the same time.
+# The patched copies and release 1.4's netlist, which release 1.3 takes, are made once, before
+# the releases that read them, so that no two makes run one synthesis at the same time.
 signoff-source:
-	$(MAKE) --no-print-directory repair-source repair-synth
+	$(MAKE) --no-print-directory repair-source repair-synth step-source fast-step-source
+
+signoff-step-finish: signoff-source
+	$(MAKE) --no-print-directory step-finish
+
+signoff-fast-step-finish: signoff-source
+	$(MAKE) --no-print-directory fast-step-finish
+
+signoff-stepped: signoff-finish signoff-step-finish
+	$(MAKE) --no-print-directory signoff-step-back
+
+signoff-graded: signoff-finish signoff-fast-step-finish
+	$(MAKE) --no-print-directory signoff-fast-step-back
 
 signoff-finish:
 	$(MAKE) --no-print-directory finish
@@ -258,7 +275,8 @@ signoff-derivative: signoff-finish signoff-compact-finish
 signoff-fast-repair-finish: signoff-source
 	$(MAKE) --no-print-directory fast-repair-finish
 
-signoff-graded: signoff-finish signoff-fast-repair-finish
+# the withdrawn releases 1.4 and 1.5, outside make signoff
+signoff-graded-repair: signoff-finish signoff-fast-repair-finish
 	$(MAKE) --no-print-directory signoff-fast-repair
 
 # the withdrawn releases 1.0 to 1.2, outside make signoff

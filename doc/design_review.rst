@@ -10,7 +10,9 @@ ECO on the release 1.0 database. Rows 26 to 28 are the findings of a review of t
 plan, the 125 MHz speed grade. Rows 29 to 34 are the findings of a review of the release 1.3
 plan, the compact derivative with spare cells. Rows 35 to 42 are failures of release 1.1's
 function shown by cases run on its RTL, repaired in release 1.4 together with row 18. Rows 1, 7,
-8, 16, 19 and 20 give the fix of release 1.4. The rules named in the fixes are those of the
+8, 16, 19 and 20 give the fix of release 1.4. Rows 43 and 44 are failures of release 1.4's event
+building after a step back of the crossing numbers, shown by cases run on its RTL and repaired
+in release 1.6. The rules named in the fixes are those of the
 Interface document, section Event building.
 
 The release 1.2 plan was reviewed against the requirements, the plan itself, the specification's
@@ -387,8 +389,8 @@ and the crossing bounds and the shift mode are unchanged.
        present lane has no head, and rule 4 is applied only when every head lies ahead of the
        window, or behind it with every present lane holding a head (rule 3). The
        ``event_messages`` model reports no crossing sent twice while every waited lane delivers
-       within the wait, outside the stated limits (a corrupted crossing sent, a fragment lost just
-       before a step back). A lane more than ``TIMEOUT`` behind is not followed by the model.
+       within the wait, outside the limits that rule 3 states. A lane more than ``TIMEOUT`` behind
+       is not followed by the model.
      - ``lanes`` run, ``event_messages`` model (release 1.1's rules as its variant 2 send a
        crossing in two events)
    * - 40
@@ -417,3 +419,26 @@ and the crossing bounds and the shift mode are unchanged.
      - The slot write, commit pointer, port A write and the counters that the lane reset does not
        clear are qualified with the registered ``LANE_RESET`` bit, so the outcome is synchronous.
      - Sign-off timing (the path is synchronous)
+   * - 43
+     - ``TIMEOUT`` 20000. Crossing 3000 on every lane, 3001 on lanes 0, 1 and 3 while lane 2's
+       fragment of 3001 is lost before its header, then after about 10,000 core cycles 2990 to
+       3009 on every lane. Lane 2's heads 2990 to 3000 lie behind the window and are dropped one
+       by one, 3001 leaves with lane 2's fragment from after the step (event number 13), and
+       lanes 0, 1 and 3 then drop theirs: 47 good fragments are lost.
+     - Serious
+     - Each lane's order, the crossing of the last fragment that it delivered, tells a head behind
+       the window that starts a new sequence from a late fragment, because a lane delivers its
+       fragments in trigger order (rule 3). Such a stepped head is kept, 3001 leaves with a timeout
+       block for lane 2, and 2990 to 3009 leave whole.
+     - ``firstpause`` run, ``event_messages`` model (release 1.4's rule as its variant 3 drops
+       a fragment before its crossing is passed)
+   * - 44
+     - ``TIMEOUT`` at its reset value. Crossing 3000 on every lane, then lane 2 falls silent. 3001
+       leaves after ``TIMEOUT`` with a timeout block for lane 2, and after about 10,000 core
+       cycles 2990 to 3009 arrive on lanes 0, 1 and 3. The first wait after the step ends on
+       ``TIMEOUT`` with lane 2 present and without a head, so the three heads of 2990 are dropped.
+     - Serious
+     - The heads of 2990 are stepped heads and are not dropped while lane 2 is waited for. The
+       wait ends on ``TIMEOUT``, the choice starts again by rule 4, and 2990 to 3009 leave with
+       timeout blocks for lane 2.
+     - ``firstpause`` run

@@ -324,11 +324,22 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    head is marked late. A late lane that again has no head when a later wait ends is marked
    absent, and an absent lane is not waited for. A lane loses both marks as soon as it has a
    head. ``STATUS`` shows the absent mark, and the late mark is internal.
-3. Once a crossing has been sent, the heads are judged when the wait ends:
+3. Once a crossing has been sent, the heads are judged when the wait ends. A lane delivers its
+   fragments in trigger order, and the builder keeps each lane's order, the crossing of the last
+   fragment that the lane delivered, whether sent in an event or dropped under a. The order is
+   forgotten while the lane is absent or disabled, and when a crossing at or behind it
+   (f >= 2048 counted from the order) is sent without the lane. A head behind the window that
+   also lies at or behind its lane's order starts a new sequence after the numbers stepped back,
+   and is called a stepped head, unless the completed fragment behind it on its lane (the next
+   slot) lies after the order. Until that next slot is completed, the builder waits for the lane
+   of a stepped head as for a present lane without a head (rule 2), but does not mark it late.
 
    a. If a head lies inside or ahead of the window, or a present lane has no head, every head
-      behind the window is dropped and counted (``DROP_COUNT``, trailer flag [6]). Such a head is
-      a late or stale fragment of a crossing already passed, or carries a corrupted number.
+      behind the window that is not a stepped head is dropped and counted (``DROP_COUNT``,
+      trailer flag [6]). Such a head is a late or stale fragment of a crossing already passed,
+      or carries a corrupted number. Otherwise, while a stepped head exists, the other heads
+      behind the window are dropped on lanes whose order is known. A stepped head is never
+      dropped under a.
    b. A head ahead of the window is dropped and counted when its lane holds a completed fragment
       behind it (the next slot) that comes first counting on from the window, that is,
       f(next) < f(head). The lane's own sequence then shows that the head carries a corrupted
@@ -336,24 +347,41 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    c. When heads were dropped, the builder waits again as in rule 2, with the timer restarted.
    d. Otherwise, if a head lies inside the window, the builder sends the earliest crossing among
       the heads inside the window. Lanes are sampled when the crossing is chosen: lanes without a
-      head and lanes whose head is later or ahead of the window get a timeout block. A head kept
-      ahead of the window is judged again when each later wait ends.
-   e. Otherwise, when every head lies ahead of the window, or every head lies behind it and every
-      present lane has a head, the next crossing is chosen by rule 4 at the end of this same wait,
-      with no further wait. This covers a jump of the crossing numbers in either direction. After
-      a gap of almost one orbit the crossing number steps back and lies behind the window.
+      head and lanes whose head is later, ahead of the window or a stepped head get a timeout
+      block. A head kept ahead of the window and a stepped head are judged again when each later
+      wait ends.
+   e. Otherwise, when no head lies inside the window and none was dropped, the next crossing is
+      chosen by rule 4 at the end of this same wait, with no further wait. This covers a jump of
+      the crossing numbers in either direction. After a gap of almost one orbit the crossing
+      number steps back and lies behind the window.
 
-   Only heads are compared, and for a head ahead of the window also the crossing of the completed
-   fragment behind it on the same lane. A head whose next slot has the same crossing is kept. The
-   marks read when a wait ends are those from before that wait end.
+   Only heads are compared, and for a head ahead of or behind the window also the crossing of the
+   completed fragment behind it on the same lane. A head whose next slot has the same crossing is
+   kept. The marks read when a wait ends are those from before that wait end.
+
+   After a step back of the numbers, the lanes that still hold crossings from before the step
+   send them, with timeout blocks for the lanes that have stepped, and the first crossing after
+   the step is then chosen by rule 4. A lane that lost its fragment just before the step loses
+   nothing else when its order is known, that is, when it has delivered a fragment since
+   ``rst_n`` and since it was last absent. A lane whose order is unknown is judged by the window
+   alone. After a step back its heads behind the window are late fragments under a. until one of
+   them is sent or dropped, and one event can join its fragment with the other lanes' fragments of
+   another trigger that carries the same crossing number. Rule 4 compares heads only, so when the
+   numbers step back among the first crossings after ``rst_n`` it can take the later crossing
+   first, and a crossing can then be sent again or a fragment dropped.
 
    A fragment completed after its crossing was sent (a late fragment) is dropped under a. while
-   another head lies inside or ahead of the window or a present lane has no head. The builder cannot
-   tell a later one from a jump of the numbers: when only heads behind the window remain, or when
-   the numbers have stepped back to just before its crossing, its crossing can be sent again. A lane
-   that lost its fragment just before the numbers step back also loses its fragment after the step.
-   A corrupted number that falls inside the window is taken as the lane's crossing. Late fragments
-   and these losses lie outside the skew of 20 crossings that the block is built for.
+   another head lies inside or ahead of the window, a present lane has no head or another lane
+   shows a stepped head. When only late heads behind the window remain on lanes whose order is
+   unknown, the builder cannot tell them from a step back, and their crossing can be sent
+   again. A corrupted number behind the window and at or behind its lane's order is kept as a
+   stepped head until the lane's next slot shows it wrong, and is then dropped under a. A
+   corrupted number that falls inside the window is taken as the lane's crossing. When the
+   numbers move on by less than the window across a gap of more than one orbit, a lane that lost
+   its fragment just before the gap can have its next fragment taken with the other lanes'
+   fragments of the same crossing number from before the gap (the ID mismatch flag is then set
+   in its block). Late fragments and these cases lie outside the skew of 20 crossings that the
+   block is built for.
 4. After a reset the builder waits as in rule 2, and after a reset or under rule 3 e. it then
    chooses the head whose window, starting at its own crossing, holds every other head. If there
    is none, it chooses the head whose window holds the most other heads (the lowest lane on a
@@ -366,9 +394,10 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
 
 Every fragment of every enabled lane is either sent in exactly one event or counted as dropped.
 While every lane that the builder waits for delivers its fragments before the wait ends, a
-crossing is sent in a second event only after a fragment was lost or dropped just before the
-numbers stepped back, or after a corrupted number was sent as a lane's crossing. A late fragment of
-a lane that was waited for can also have its crossing sent again, as rule 3 describes.
+crossing is sent in a second event only after a corrupted number was sent as a lane's crossing,
+when a lane whose order is unknown takes part in a step back of the numbers, or when the numbers
+step back among the first crossings after ``rst_n`` (rule 3). A late fragment of a lane that was
+waited for can also have its crossing sent again, as rule 3 describes.
 
 Latency: with ``evt_ready`` high, the first element of a crossing appears at the pins at most 12
 core cycles after the trailer of its last fragment leaves the lane decoder. The trailer leaves the

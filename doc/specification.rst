@@ -325,6 +325,11 @@ Event builder
 The builder follows the rules of the Interface document, section Event building. These rules and
 the slot-table pipeline are model-checked before the RTL is written (see Protocol models).
 
+The heads are judged on a snapshot taken one cycle behind the slot tables. Each lane's order is a
+12-bit crossing with a valid bit, loaded when the lane's block has been sent or its head is
+dropped as late. The snapshot compares each head, and the completed slot behind it, with the
+lane's order as well as with the window.
+
 Once a crossing is chosen, the builder reads on port B the first element of every lane whose
 block is not empty, during cycles 2 to 4 of the latency budget. An empty fragment gets no port B
 read, because its start address can be the address that port A writes in the same cycle, and the
@@ -767,13 +772,14 @@ header-trailer mode, and that port A and port B never address one cell in one cy
 
 Both models report no error at their reduced size. The ``event_messages`` model, with crossing
 numbers modulo 8 and a window of two, follows the runs in which every lane that the builder waits
-for delivers its fragments before the wait ends, and it accepts a crossing sent twice only in the
-limits of the Interface document, section Event building (after a corrupted crossing has been
-sent, or after a fragment lost or dropped just before the numbers step back). Each planted bug is
-found: no rule 4 under rule 3 e. loses a crossing on every lane, release 1.1's event-building rules
-send a crossing in two events, and a prefetch of an empty fragment reads outside the completed
-slots. The Event-building models document gives the sizes, results, traces and what the models
-leave out.
+for delivers its fragments before the wait ends. It accepts a crossing sent twice, two triggers
+joined in one event or a good fragment dropped only in the limits of the Interface document,
+section Event building: after a corrupted crossing has been sent, with a lane whose order is
+unknown, or after a step back among the first crossings after ``rst_n``. Each planted bug is
+found: no rule 4 under rule 3 e. loses a crossing on every lane, release 1.1's and release 1.4's
+event-building rules drop a fragment before its crossing is passed, and a prefetch of an empty
+fragment reads outside the completed slots. The Event-building models document gives the sizes,
+results, traces and what the models leave out.
 
 Two of those readings fix the design:
 
@@ -781,6 +787,11 @@ Two of those readings fix the design:
   window is compared with the completed fragment behind it once that fragment is there.
 * The lanes are sampled when the crossing is chosen. A fragment of that crossing completed later
   gets a timeout block and is judged again as a head when a later wait ends.
+
+A third point comes from the ``errors`` run of the testbench. A stepped head whose next slot is
+not yet completed is waited for. Without that wait, a crossing corrupted to lie behind the lane's
+order keeps the lane from being waited for, and the lane's next, good fragment leaves late and
+is dropped.
 
 Targets measured by the project's own scripts
 ---------------------------------------------

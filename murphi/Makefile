@@ -28,7 +28,7 @@ $(MODELS):
 	$(call check,$@,$@.m)
 
 # model.variant pairs, each must report an error
-PLANTED = event_messages.1 event_messages.2 slot_pipeline.1
+PLANTED = event_messages.1 event_messages.2 event_messages.3 slot_pipeline.1
 
 planted:
 	mkdir -p $(BUILD)
@@ -46,4 +46,7 @@ planted:
 	$(call check,$@,$(BUILD)/$@.m)
 
 %_planted2:
+	$(call check,$@,$(BUILD)/$@.m)
+
+%_planted3:
 	$(call check,$@,$(BUILD)/$@.m)

@@ -9,7 +9,8 @@ const
 
   -- 0 rules of record, 1 planted bug (no rule 4 when every head lies outside
   -- the window, all heads dropped instead), 2 release 1.1's rules (a lane absent at
-  -- its first missed wait, every head outside the window dropped unless all are)
+  -- its first missed wait, every head outside the window dropped unless all are),
+  -- 3 release 1.4's rules (no lane order, every head behind the window is late)
   VARIANT: 0;
 
 type
@@ -47,6 +48,7 @@ type
     timed_out: boolean;
     late: array [lane_t] of boolean;
     absent: array [lane_t] of boolean;
+    order: array [lane_t] of crossing_t;
     sending: boolean;
     chosen: crossing_t;
     take: array [lane_t] of boolean;
@@ -62,8 +64,11 @@ var
   forced: boolean;
   header: array [lane_t] of array [step_t] of crossing_t;
   carried: array [step_t] of boolean;
+  joined: array [step_t] of boolean;
+  reversed: array [step_t] of boolean;
   step_back_at: cursor_t;
-  lost_before_step_back: boolean;
+  passed: cursor_t;
+  guessed: array [lane_t] of boolean;
   corrupted_sent: boolean;
   waited: array [lane_t] of boolean;
   left_behind: array [lane_t] of cursor_t;
@@ -131,9 +136,55 @@ begin
   return exists l: lane_t do enabled[l] & has_head(l) end;
 end;
 
+function next_crossing(l: lane_t): crossing_t;
+begin
+  return table[l].entry[(table[l].head + 1) % SLOTS].crossing;
+end;
+
+-- lane order
+
+function order_known(l: lane_t): boolean;
+begin
+  return !isundefined(builder.order[l]);
+end;
+
+-- behind the window and at or behind the lane's order, unless the lane's next
+-- fragment lies after that order
+function stepped(l: lane_t): boolean;
+begin
+  if VARIANT >= 2 | !builder.started | !(enabled[l] & has_head(l)) | !order_known(l) then
+    return false;
+  end;
+  if !behind(builder.last, head_crossing(l)) | !behind(builder.order[l], head_crossing(l)) then
+    return false;
+  end;
+  return table[l].count < 2 | behind(builder.order[l], next_crossing(l));
+end;
+
+function unconfirmed(l: lane_t): boolean;
+begin
+  return stepped(l) & table[l].count < 2;
+end;
+
+function any_stepped(): boolean;
+begin
+  return exists l: lane_t do stepped(l) end;
+end;
+
+function late_head(l: lane_t): boolean;
+begin
+  return enabled[l] & has_head(l) & behind(builder.last, head_crossing(l)) & !stepped(l);
+end;
+
+-- an unconfirmed step is waited for like a missing head
 function heads_complete(): boolean;
 begin
-  return forall l: lane_t do present(l) -> has_head(l) end;
+  return forall l: lane_t do present(l) -> (has_head(l) & !unconfirmed(l)) end;
+end;
+
+function head_missing(): boolean;
+begin
+  return exists l: lane_t do present(l) & !has_head(l) end;
 end;
 
 function all_heads_outside(): boolean;
@@ -157,12 +208,11 @@ begin
   if table[l].count < 2 then
     return false;
   end;
-  return offset(builder.last, table[l].entry[(table[l].head + 1) % SLOTS].crossing)
-       < offset(builder.last, head_crossing(l));
+  return offset(builder.last, next_crossing(l)) < offset(builder.last, head_crossing(l));
 end;
 
--- rule 3 drops at the end of a wait
-function dropped_at_wait(l: lane_t): boolean;
+-- rule 3 drops at the end of a wait, with the lanes present before it ended
+function dropped_at_wait(l: lane_t; waiting: boolean): boolean;
 var c: crossing_t;
 begin
   if !(enabled[l] & has_head(l)) then
@@ -172,7 +222,7 @@ begin
   if VARIANT = 2 then
     return !inside(builder.last, c) & !all_heads_outside();
   else
-    return (behind(builder.last, c) & (any_inside() | any_ahead() | !heads_complete()))
+    return (late_head(l) & (any_inside() | any_ahead() | waiting | (any_stepped() & order_known(l))))
          | (ahead(builder.last, c) & next_earlier(l));
   end;
 end;
@@ -222,9 +272,6 @@ begin
     error "drop of a fragment that is not held";
   end;
   fate[l][s] := dropped;
-  if s + 1 = step_back_at then
-    lost_before_step_back := true;
-  end;
   slot_release(l);
 end;
 
@@ -238,6 +285,7 @@ begin
       if builder.late[l] | builder.absent[l] | VARIANT = 2 then
         builder.late[l] := false;
         builder.absent[l] := true;
+        undefine builder.order[l];
       else
         builder.late[l] := true;
       end;
@@ -313,7 +361,9 @@ end;
 procedure start_event();
 var s: step_t;
 var chosen_step: step_t;
+var first: boolean;
 begin
+  first := !builder.started;
   if builder.started then
     choose_earliest();
   else
@@ -336,7 +386,7 @@ begin
   end;
 
   -- a crossing of the source is carried by one event only, unless a corrupted
-  -- crossing has been sent or a fragment was lost just before a step back
+  -- crossing has been sent or it was joined to another crossing of the source
   chosen_step := 0;
   for l: lane_t do
     if builder.take[l] then
@@ -349,10 +399,43 @@ begin
       end;
     end;
   end;
+
+  -- a lane without an order cannot tell a new sequence from the old one
   for l: lane_t do
     if builder.take[l] then
       s := table[l].entry[table[l].head].step;
-      if header[l][s] = source[s] & carried[s] & !corrupted_sent & !lost_before_step_back then
+      for k: lane_t do
+        if builder.take[k] & k != l & header[l][s] = source[s] & !corrupted_sent then
+          if table[k].entry[table[k].head].step != s then
+            if order_known(l) & order_known(k) then
+              error "event joins two crossings of the source";
+            end;
+            joined[s] := true;
+          end;
+        end;
+      end;
+    end;
+  end;
+  -- rule 4 compares heads only and can send a crossing before one that the
+  -- source sent earlier and another lane keeps
+  if first then
+    for l: lane_t do
+      if builder.take[l] then
+        s := table[l].entry[table[l].head].step;
+        for k: lane_t do
+          if enabled[k] & !builder.take[k] & has_head(k) then
+            if table[k].entry[table[k].head].step < s & header[k][table[k].entry[table[k].head].step] = source[table[k].entry[table[k].head].step] then
+              reversed[s] := true;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+  for l: lane_t do
+    if builder.take[l] then
+      s := table[l].entry[table[l].head].step;
+      if header[l][s] = source[s] & carried[s] & !corrupted_sent & !joined[s] & !reversed[s] then
         error "crossing sent in two events";
       end;
     end;
@@ -364,6 +447,10 @@ begin
         carried[s] := true;
       end;
     end;
+  end;
+
+  if chosen_step + 1 > passed then
+    passed := chosen_step + 1;
   end;
 
   -- a lane that was waited for and takes no block has no fragment of this
@@ -426,16 +513,20 @@ ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean
       table[l].count := 0;
       builder.late[l] := false;
       builder.absent[l] := false;
+      undefine builder.order[l];
     end;
     for s: step_t do
       carried[s] := false;
+      joined[s] := false;
+      reversed[s] := false;
     end;
     for l: lane_t do
       waited[l] := false;
       left_behind[l] := 0;
+      guessed[l] := false;
     end;
-    lost_before_step_back := false;
     corrupted_sent := false;
+    passed := 0;
     slow_lane := false;
     corrupt_budget := 1;
     reset_budget := 1;
@@ -496,9 +587,6 @@ ruleset l: lane_t do
     cursor[l] < STEPS & !writer[l].filling
   ==>
   begin
-    if cursor[l] + 1 = step_back_at then
-      lost_before_step_back := true;
-    end;
     fate[l][cursor[l]] := skipped;
     cursor[l] := cursor[l] + 1;
   end;
@@ -524,9 +612,6 @@ ruleset l: lane_t do
   ==>
   begin
     reset_budget := 0;
-    if writer[l].step + 1 = step_back_at then
-      lost_before_step_back := true;
-    end;
     fate[l][writer[l].step] := abandoned;
     writer[l].filling := false;
     undefine writer[l].slot;
@@ -557,8 +642,11 @@ rule "wait ends"
   !builder.sending & any_head() & wait_over()
 ==>
 var drop: array [lane_t] of boolean;
+var waiting: boolean;
+var s: step_t;
 begin
-  if !heads_complete() then
+  waiting := !heads_complete();
+  if head_missing() then
     forced := true;
   end;
 
@@ -586,13 +674,24 @@ begin
   mark_missing();
 
   for l: lane_t do
-    drop[l] := builder.started & dropped_at_wait(l);
+    drop[l] := builder.started & dropped_at_wait(l, waiting);
   end;
 
   if builder.started & exists l: lane_t do drop[l] end then
     -- rule 3 drops, then a new wait with the timer restarted
     for l: lane_t do
       if drop[l] then
+        -- a lane with a known order loses no fragment of a step not yet passed,
+        -- unless that order came from such a loss or rule 4 reversed two steps
+        s := table[l].entry[table[l].head].step;
+        if header[l][s] = source[s] & s >= passed & corrupt_budget > 0 & order_known(l) & !guessed[l]
+           & !exists k: step_t do reversed[k] end then
+          error "fragment dropped before its crossing was passed";
+        end;
+        if late_head(l) then
+          builder.order[l] := head_crossing(l);
+          guessed[l] := s >= passed;
+        end;
         drop_head(l);
       end;
     end;
@@ -608,8 +707,7 @@ begin
       end;
     end;
   else
-    -- every head ahead, or every head behind with all present lanes in:
-    -- rule 4 at this wait end
+    -- no head inside the window and none to drop: rule 4 at this wait end
     builder.started := false;
     undefine builder.last;
     start_event();
@@ -650,9 +748,16 @@ begin
       error "crossing sent out of order";
     end;
   end;
+  -- a crossing sent without the lane at or behind its order was passed after a step back
   for l: lane_t do
     if builder.take[l] then
+      builder.order[l] := builder.chosen;
+      guessed[l] := false;
       slot_release(l);
+    elsif order_known(l) then
+      if behind(builder.order[l], builder.chosen) then
+        undefine builder.order[l];
+      end;
     end;
   end;
   builder.last := builder.chosen;
