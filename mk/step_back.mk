@@ -120,10 +120,25 @@ $(STEP_BUILD)/6_grt.odb: $(STEP_STAMPS)/grt.sha256
 step-route: $(STEP_BUILD)/6_route.odb
 
 $(STEP_STAMPS)/route.sha256: $(STEP_BUILD)/6_grt.odb force
-	$(call step_stamp,$(STEP_BUILD)/6_grt.odb $(STEP_SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl)
+	$(call step_stamp,$(STEP_BUILD)/6_grt.odb $(STEP_SETUP_INPUTS) flow/route.tcl flow/lane_groups.tcl \
+	  $(STEP_DIR)/route_diodes.tcl grade/fast/repair/antenna_diodes.tcl)
 
+# Release 1.0's routing stage. When antenna violations remain after its repair rounds, it writes
+# its failed database, and release 1.5's diode rounds finish the stage on that database.
 $(STEP_BUILD)/6_route.odb: $(STEP_STAMPS)/route.sha256
-	$(call step_timed,6_route,$(STEP_ENV) IN_DB=$(STEP_BUILD)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl)
+	@mkdir -p $(STEP_LOGS) $(STEP_REPORTS)
+	@rm -f $(STEP_BUILD)/6_route_failed.odb
+	@start=$$(date +%s); \
+	$(STEP_ENV) IN_DB=$(STEP_BUILD)/6_grt.odb OUT_DB=$@ $(OPENROAD) flow/route.tcl 2>&1 | tee $(STEP_LOGS)/6_route.log \
+	  || test -f $(STEP_BUILD)/6_route_failed.odb; \
+	echo "6_route $$(( $$(date +%s) - start )) s" | tee -a $(STEP_LOGS)/times.txt
+	@if [ -f $(STEP_BUILD)/6_route_failed.odb ]; then \
+	  start=$$(date +%s); \
+	  $(STEP_ENV) IN_DB=$(STEP_BUILD)/6_route_failed.odb OUT_DB=$@ $(OPENROAD) $(STEP_DIR)/route_diodes.tcl 2>&1 \
+	    | tee $(STEP_LOGS)/6_route_diodes.log; \
+	  echo "6_route_diodes $$(( $$(date +%s) - start )) s" | tee -a $(STEP_LOGS)/times.txt; \
+	fi
+	@test -f $@
 
 step-eco: $(STEP_BUILD)/7_eco.odb
 
