@@ -13,10 +13,10 @@ STEP_CONFIG := signoff/$(STEP_NAME).toml
 # the repair, applied in this order on release 1.4's patched copy
 STEP_PATCHES := $(addprefix $(STEP_DIR)/,rtl.patch bench.patch model.patch cases.patch)
 STEP_RTL_FILES = $(patsubst rtl/%,$(STEP_SOURCE)/rtl/%,$(RTL_FILES))
-# release 1.4's constraints and last stage, read as they are
+# release 1.4's constraints, read as they are, and its last stage with a slew fix of its own
 STEP_SDC_FUNC := eco/repair/ilama_evb_func.sdc
 STEP_SDC_SHIFT := eco/repair/ilama_evb_shift.sdc
-STEP_ECO_FIX := eco/repair/eco_fix.tcl
+STEP_ECO_FIX := $(STEP_DIR)/eco_fix.tcl
 STEP_CHAINS := $(STEP_REPORTS)/scan_chains.txt
 
 # The outline is release 1.0's, sized from the cell area of its freeze netlist.
