@@ -9,8 +9,10 @@ and resets are specified in the Interface document.
 The release to integrate is 1.4 (section Release 1.4), signed off in both modes at every corner
 in run N3. Releases 1.0 to 1.2 are withdrawn, because each has the failures that release 1.4
 repairs; their sections stay below because the figures of these notes are given for release 1.0
-(run F3, signed off from a clean clone of ``a6302d8``) where a release differs. Figures that come
-from a run name it.
+(run F3, signed off from a clean clone of ``a6302d8``) where a release differs. Releases 1.3, 1.4
+and 1.5 have the failures of the Design review, rows 43 and 44, which release 1.6 repairs; release
+1.6 is laid out and not yet signed off (section Release 1.6). Figures that come from a run name
+it.
 
 Release 1.1
 -----------
@@ -235,6 +237,22 @@ the slow corner, hold +0.038 ns inside the block and +0.120 ns on ``ring_out`` i
 fast corner, core clock insertion 2.165 ns and skew 0.522 ns (slow, extracted), static IR drop
 0.181% on VDD and 0.241% on VSS, and 69.89 mW on the ``workload`` activity. Like release 1.4 it
 keeps the hold check of every scan hop in its shift views, and it has no spare cells.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.4's function with the repair of the Design review, rows 43 and 44: event
+building after a step back of the crossing numbers. Its ports, registers, clocks, port budgets and
+constraints are release 1.4's. The rule that changed is rule 3 of the Interface document, section
+Event building. For the chip it means that a gap in the triggers of almost one orbit, after which
+the crossing numbers step back, costs no fragment when one lane lost its fragment just before the
+gap or fell silent, while the trigger logic keeps the lanes within the skew that the block is built
+for.
+
+Release 1.6 is a full implementation in release 1.0's outline with release 1.0's pins and pin
+order, which its sign-off freezes against release 1.0's final database. Run T1 (run record
+Release 1.6) took it to GDS with one setup endpoint at -0.056 ns, so it is not signed off and has
+no views for the chip yet. Like release 1.4 it has no spare cells.
 
 Outline and pins
 ----------------

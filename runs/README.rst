@@ -662,6 +662,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 48,402
      - 1.272
+   * - T1
+     - ``c370628`` (16)
+     - release 1.6, GDS, last stage, ``signoff --record`` failed slack
+     - -0.056
+     - -0.056
+     - -0.007 (fast, ``shift``)
+     - 0.541
+     - 0
+     - 0
+     - 48,915
+     - 1.285
+   * - T2
+     - ``c370628`` (17)
+     - release 1.7, detailed routing stopped with two antenna violations
+     - -0.275
+     - -1.769
+     - +0.050 (fast)
+     -
+     - 0
+     - 0
+     -
+     -
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -731,6 +753,14 @@ stopped once the flows of releases 1.0 and 1.4 had started, then ``make signoff-
 recorded in ``repair.rst``, section Release 1.4 from a clean clone. Its figures are those of its
 sign-off, which equal N3's, its skew the own clock check's.
 
+(16) Release 1.6 in ``build/ilama_evb_step_back``, recorded in ``step_back.rst``, with the route
+stage's diode rounds (``baa6cb7``) and the last stage's slew fix (``28d3b93``) run on this run's
+databases. WNS and TNS are the last stage's, with the flow's extraction; hold, cells and area are
+its sign-off's (SIGNOFF FAIL on slack, figures in ``signoff.csv``).
+
+(17) Release 1.7 in ``build/ilama_evb_fast_step_back``, recorded in ``step_back.rst``. Its
+figures are those of the balance stage, the last before detailed routing.
+
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
@@ -754,3 +784,4 @@ Records
    speed_grade
    compact
    repair
+   step_back

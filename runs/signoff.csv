@@ -95,3 +95,19 @@ ilama_evb_repair,setup_slack_ns,0.028804
 ilama_evb_repair,synth_cells,48402
 ilama_evb_repair,timed_endpoints,54697
 ilama_evb_repair,wire_length_um,4.17125e+06
+ilama_evb_step_back,bench_element_bits,24
+ilama_evb_step_back,bench_lane_mbps,2565.1
+ilama_evb_step_back,bench_latency_cycles,11
+ilama_evb_step_back,cell_area_um2,1.28477e+06
+ilama_evb_step_back,core_area_um2,4.24625e+06
+ilama_evb_step_back,die_area_um2,4.50649e+06
+ilama_evb_step_back,excepted_endpoints,2148
+ilama_evb_step_back,exceptions,33
+ilama_evb_step_back,hold_slack_ns,-0.006632
+ilama_evb_step_back,max_delays_ns,4
+ilama_evb_step_back,period_ns,8.51
+ilama_evb_step_back,power_mw,66.1657
+ilama_evb_step_back,setup_slack_ns,-0.055512
+ilama_evb_step_back,synth_cells,48915
+ilama_evb_step_back,timed_endpoints,55081
+ilama_evb_step_back,wire_length_um,4.21081e+06
