@@ -31,6 +31,7 @@ PLACE_INPUTS := $(BUILD_DIR)/3_pdn.odb $(SETUP_INPUTS) flow/place.tcl flow/scan_
 .PHONY: synth floorplan pdn place check-floorplan check-reset check-shift picture picture-routed early model ci-flow \
         ci ci-function ci-function-eco ci-function-fast ci-layout ci-function-repair ci-function-step-back ci-layout-base \
         ci-function-lane-order signoff-order-finish signoff-fast-order-finish signoff-ordered signoff-graded-order \
+        ci-function-trigger-order signoff-trigger-finish signoff-triggered signoff-base-floorplan \
         ci-function-compact cts grt route eco finish power-sources check-clocks check-gray check-shift-final \
         signoff signoff-releases signoff-source signoff-finish signoff-repair-finish signoff-compact-finish signoff-eco \
         signoff-base signoff-grade signoff-derivative signoff-repaired signoff-fast-repair-finish signoff-graded \
@@ -113,11 +114,11 @@ model:
 
 ci-flow: synth floorplan pdn place check-floorplan
 
-# continuous integration: the function checks of release 1.8 and of the derivative and the
-# protocol models beside the flow of release 1.8 through placement. The targets of the other
+# continuous integration: the function checks of release 1.10 and of the derivative and the
+# protocol models beside the flow of release 1.10 through placement. The targets of the other
 # releases below are kept outside CI.
 ci:
-	$(MAKE) -j 4 ci-function-lane-order ci-function-compact ci-layout ci-model
+	$(MAKE) -j 4 ci-function-trigger-order ci-function-compact ci-layout ci-model
 
 ci-model:
 	$(MAKE) -C murphi all planted BUILD=$(CURDIR)/build/murphi THREADS=2
@@ -134,8 +135,12 @@ ci-function-lane-order: order-source order-synth
 	signoff run $(ORD_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_lane_order
 	signoff run $(ORD_CONFIG) --early $(ORD_BUILD)/synth.v --out build/signoff_ci_lane_order_early
 
-ci-layout: order-place order-check-floorplan
-	signoff run $(ORD_CONFIG) --early $(ORD_BUILD)/4_place.odb --out build/signoff_ci_early
+ci-function-trigger-order: trigger-source trigger-synth
+	signoff run $(TRO_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_trigger_order
+	signoff run $(TRO_CONFIG) --early $(TRO_BUILD)/synth.v --out build/signoff_ci_trigger_order_early
+
+ci-layout: trigger-place trigger-check-floorplan
+	signoff run $(TRO_CONFIG) --early $(TRO_BUILD)/4_place.odb --out build/signoff_ci_early
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_ci_function
@@ -237,18 +242,28 @@ check-shift-final: $(BUILD_DIR)/final.odb scripts/shift_sim/run.py scripts/shift
 #
 # Global and detailed routing, the ECO stages and the sign-off command take eight threads, so
 # make -j 2 runs two of the jobs below at a time on the 15 cores, each job one make. Release
-# 1.0's flow gives the final database that the frozen checks of releases 1.3, 1.8 and 1.9 compare
-# ports, pins and outline with; release 1.0 itself is withdrawn and not signed off here.
+# Release 1.0's floorplan gives the ports, pins and outline that the frozen check of release 1.10
+# compares with; release 1.0 itself is withdrawn and not signed off here. Releases 1.3, 1.8 and
+# 1.9 keep their own targets below, outside make signoff.
 signoff:
 	$(MAKE) --no-print-directory -k -j 2 signoff-releases
 
-signoff-releases: signoff-source signoff-finish signoff-order-finish signoff-fast-order-finish \
-  signoff-compact-finish signoff-ordered signoff-graded-order signoff-derivative
+signoff-releases: signoff-source signoff-base-floorplan signoff-trigger-finish signoff-triggered
 
-# The patched copies and release 1.4's netlist, which release 1.3 takes, are made once, before
-# the releases that read them, so that no two makes run one synthesis at the same time.
+# The patched copies are made once, before the releases that read them, so that no two makes run
+# one synthesis at the same time.
 signoff-source:
-	$(MAKE) --no-print-directory repair-source repair-synth step-source order-source fast-order-source
+	$(MAKE) --no-print-directory repair-source repair-synth step-source order-source fast-order-source \
+	  trigger-source fast-trigger-source
+
+signoff-trigger-finish: signoff-source
+	$(MAKE) --no-print-directory trigger-finish
+
+signoff-base-floorplan:
+	$(MAKE) --no-print-directory floorplan
+
+signoff-triggered: signoff-base-floorplan signoff-trigger-finish
+	$(MAKE) --no-print-directory signoff-trigger-order
 
 signoff-order-finish: signoff-source
 	$(MAKE) --no-print-directory order-finish
