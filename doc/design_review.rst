@@ -13,7 +13,8 @@ function shown by cases run on its RTL, repaired in release 1.4 together with ro
 8, 16, 19 and 20 give the fix of release 1.4. Rows 43 and 44 are failures of release 1.4's event
 building after a step back of the crossing numbers, shown by cases run on its RTL and repaired
 in release 1.6. Rows 45 and 46 are failures of release 1.6's event building, shown by cases run
-on its RTL and repaired in release 1.8. The rules named in the fixes are those of the
+on its RTL and repaired in release 1.8. Rows 47 and 48 are failures of release 1.8's event
+building, shown by cases run on its RTL and repaired in release 1.10. The rules named in the fixes are those of the
 Interface document, section Event building.
 
 The release 1.2 plan was reviewed against the requirements, the plan itself, the specification's
@@ -469,3 +470,32 @@ and the crossing bounds and the shift mode are unchanged.
        timeout block for lane 2, and 2990 to 3009 leave whole, one event each.
      - ``firstpause`` run, ``event_messages`` model (release 1.6's rule 4 as its variant 6 sends a
        crossing in two events)
+   * - 47
+     - ``TIMEOUT`` at its reset value. Lane 2 is 18 crossings (53 core cycles) ahead of the other
+       lanes throughout. Crossings 3000 and 3001 on every lane, a gap of one orbit, then 3001
+       and 3002 back to back and 3003 to 3010. Lane 2's 3002 completes before the other lanes'
+       3001, so when the wait ends lane 2's 3001 has its next slot after its order and is judged
+       a late head, while the other lanes' 3001 are stepped heads. Lane 2's 3001 is dropped, and
+       the others once their 3002 completes: 3001 is lost on every lane (``DROP_COUNT`` 4). The
+       same happens with a gap of one orbit less 5 crossings (2996), and with lane 2's 3001 lost
+       before a gap of one orbit less one crossing (3000).
+     - Serious
+     - A head with the crossing of another lane's stepped head is a stepped head too (rule 3),
+       so the lanes are judged alike whether or not their next fragment has completed. 3001
+       leaves whole as event 2, and ``DROP_COUNT`` stays 0.
+     - ``latency``, ``slip`` and ``errors`` runs, ``event_messages`` model (release 1.8's
+       stepped heads as its variant 9 drop a fragment of skewed lanes after a gap of one orbit)
+   * - 48
+     - From ``rst_n``, crossing 3000 on lanes 0, 1 and 3, lane 2's fragment lost before its
+       header, then after about 10,000 core cycles 2990 to 3009 with lane 2 17 crossings ahead
+       and ``TIMEOUT`` 9,974, which ends between lane 2's 2990 and the others'. Rule 4 has no
+       next slot and takes 2990, whose window holds 3000. The same happens with ``TIMEOUT``
+       20,000 and the numbers stepping back by one crossing (2999 to 3018), where the next slots
+       point both ways. Every later trigger is sent twice and one event joins two triggers: 40
+       events for 21 triggers.
+     - Serious
+     - Where the next slots do not show the order, rule 4 takes it from the heads' event
+       numbers (rule 4). 3000 leaves with a timeout block for lane 2, and each later trigger
+       leaves whole, once and in order.
+     - ``lanes`` and ``slip`` runs, ``event_messages`` model (release 1.8's rules as its variant
+       7 join two triggers in one event)

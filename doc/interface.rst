@@ -5,10 +5,12 @@ ILAMA-EVB is seen from outside through four lane inputs, one event output stream
 serial configuration ring and the reset and scan pins. This document gives every port, format,
 register and rule that a testbench needs to predict the block's outputs.
 
-It describes release 1.8, which is release 1.1's function with the repairs of the Design review,
-rows 18 and 35 to 46. Release 1.4 has the repairs of rows 18 and 35 to 42 only: it keeps no lane
-order, and in its event building every head behind the window that rule 3 a. names is dropped,
-stepped or not, and rule 4 reads heads only. Release 1.0 differs from release 1.1 only in
+It describes release 1.10, which is release 1.1's function with the repairs of the Design review,
+rows 18 and 35 to 48. Release 1.8 has the repairs of rows 18 and 35 to 46: in its event
+building a head is a stepped head only by its own lane's order and next slot, and rule 4 takes
+no order from the event numbers. Release 1.4 has the repairs of rows 18 and 35 to 42 only: it
+keeps no lane order, and in its event building every head behind the window that rule 3 a.
+names is dropped, stepped or not, and rule 4 reads heads only. Release 1.0 differs from release 1.1 only in
 ``busy``: it has no ``BUSY_RELEASE`` register (8'h0C reads as 0) and no ``over`` flag, and its
 ``busy`` is high in the cycle after an enabled lane's occupancy is above ``BUSY_LIMIT``.
 
@@ -333,8 +335,11 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    (f >= 2048 counted from the order) is sent without the lane. A head behind the window that
    also lies at or behind its lane's order starts a new sequence after the numbers stepped back,
    and is called a stepped head, unless the completed fragment behind it on its lane (the next
-   slot) lies after the order. While another head lies inside the window and that next slot is
-   not completed, the builder waits for the lane of a stepped head as for a present lane without
+   slot) lies after the order. A head with the crossing of such a stepped head on another lane
+   is a stepped head as well, whatever its own lane's order and next slot, so that lanes that are
+   only skewed are judged alike whether or not their next fragment has completed. While another
+   head lies inside the window and the next slot of a lane whose own order makes its head a
+   stepped head is not completed, the builder waits for that lane as for a present lane without
    a head (rule 2), but does not mark it late. The lane holds no fragment of the crossing inside
    the window, which gets a timeout block for it. With no head inside the window, a stepped head
    counts as the lane's head at once.
@@ -368,17 +373,12 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    send them, with timeout blocks for the lanes that have stepped, and the first crossing after
    the step is then chosen by rule 4 as soon as every present lane has its head. A lane that lost
    its fragment just before the step loses nothing else when its order is known, that is, when it
-   has delivered a fragment since ``rst_n`` and since it was last absent, or when the other lanes'
-   next slots show the step to rule 4, as at the first crossing after ``rst_n``. A lane whose
-   order is unknown is otherwise judged by the window alone. After a step back its heads behind
-   the window are late fragments under a. until one of them is sent or dropped, and when it has
-   also lost the crossing before, one event can join its fragment with the other lanes' fragments
-   of another trigger that carries the same crossing number. Rule 4 knows the order of two
-   crossings only from the lanes' next slots. When its wait ends on ``TIMEOUT`` before a lane
-   shows its next slot (that fragment is lost as well, or comes later than ``TIMEOUT``), or when a
-   crossing number repeats within the heads and next slots (the numbers step back by one crossing
-   next to a loss), it can take the later crossing first, and a crossing can then be sent again,
-   joined with another trigger's fragment or a fragment dropped.
+   has delivered a fragment since ``rst_n`` and since it was last absent, when another lane holds
+   a stepped head of the same crossing, or when rule 4 orders the heads, as at the first crossing
+   after ``rst_n``. A lane whose order is unknown is otherwise judged by the window alone. After a
+   step back its heads behind the window are late fragments under a. until one of them is sent or
+   dropped, and when it has also lost the crossing before, one event can join its fragment with
+   the other lanes' fragments of another trigger that carries the same crossing number.
 
    A fragment completed after its crossing was sent (a late fragment) is dropped under a. while
    another head lies inside or ahead of the window, a present lane has no head or another lane
@@ -386,18 +386,27 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
    unknown, the builder cannot tell them from a step back, and their crossing can be sent
    again. A corrupted number behind the window and at or behind its lane's order is kept as a
    stepped head until the lane's next slot shows it wrong, and is then dropped under a. A
-   corrupted number that falls inside the window is taken as the lane's crossing. When the
-   numbers move on by less than the window across a gap of more than one orbit, a lane that lost
-   its fragment just before the gap can have its next fragment taken with the other lanes'
-   fragments of the same crossing number from before the gap (the ID mismatch flag is then set
-   in its block). Late fragments and these cases lie outside the skew of 20 crossings that the
-   block is built for.
+   corrupted number that falls inside the window is taken as the lane's crossing. When a wait
+   can last longer than one orbit (``TIMEOUT`` above about 10,450 core cycles) and the numbers
+   move on by less than the window across a gap of one orbit or more, a lane that lost its
+   fragment just before the gap can have its next fragment taken with the other lanes' fragments
+   of the same crossing number from before the gap (the ID mismatch flag is then set in its
+   block), also at the first crossing after ``rst_n``. Late fragments and these cases lie outside the skew of 20 crossings that the
+   block is built for. When the numbers step back to within the window's width behind the last
+   crossing sent and a lane loses its fragment of the first crossing after the step, that lane's
+   next crossing can lie inside the window. The other lanes' fragments of the first crossing are
+   then waited for and dropped as late fragments once their next slots lie after their order, so
+   that trigger is lost on every lane.
 4. After a reset the builder waits as in rule 2. After a reset or under rule 3 e., the wait also
    lasts, within the same ``TIMEOUT``, until each lane whose head differs from another head has
    its next slot completed. A head whose crossing another lane holds in its next slot, behind a
    head with a different crossing, comes after that lane's head in trigger order and is set
-   aside: it is neither chosen nor dropped, and is judged again after the event. If that would
-   set every head aside, none is set aside. Among the heads not set aside, the builder then
+   aside: it is neither chosen nor dropped, and is judged again after the event. The heads' event
+   numbers give the trigger order instead when the wait ends on ``TIMEOUT`` before those next
+   slots are completed, when no next slot holds another lane's head, or when the next slots would
+   set every head aside. A head is then set aside when another head with a different crossing
+   has an event number 1 to 7 below its own, counted modulo 16. If that would set every head
+   aside, none is set aside. Among the heads not set aside, the builder then
    chooses the head whose window, starting at its own crossing, holds every other head. If there
    is none, it chooses the head whose window holds the most other heads (the lowest lane on a
    tie) and drops the heads outside that window that are not set aside, as in rule 3. When every
@@ -412,11 +421,14 @@ to send next. Crossing numbers are compared modulo 4096. With L the last crossin
 Every fragment of every enabled lane is either sent in exactly one event or counted as dropped.
 While every lane that the builder waits for delivers its fragments before the wait ends, a
 crossing is sent in a second event only after a corrupted number was sent as a lane's crossing,
-when a lane whose order is unknown has lost the crossings on both sides of a step back of the
-numbers, or in the cases of rule 4 that rule 3 names (a wait of rule 4 ended on ``TIMEOUT``
-without a next slot, a crossing number repeated within the heads and next slots). A late
-fragment of a lane that was waited for can also have its crossing sent again, as rule 3
-describes.
+or when a lane whose order is unknown has lost the crossings on both sides of a step back of the
+numbers. Rule 4 can take the later of two crossings first only when neither the next slots nor
+the event numbers order them, that is, when two heads with different crossings carry one event
+number (a corrupted crossing number) or lie 8 or more triggers apart. Heads 9 to 15 triggers
+apart are ordered the wrong way round by their 4-bit event numbers, and the earlier trigger's
+fragments are then dropped as late fragments. Within the skew of 20 crossings this needs a lane
+that has lost 9 or more fragments in a row after ``rst_n`` or a step back. A late fragment of a lane
+that was waited for can also have its crossing sent again, as rule 3 describes.
 
 Latency: with ``evt_ready`` high, the first element of a crossing appears at the pins at most 12
 core cycles after the trailer of its last fragment leaves the lane decoder. The trailer leaves the

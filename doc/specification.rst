@@ -773,18 +773,24 @@ check slot ownership, data, order (also that no crossing is sent in two events) 
 header-trailer mode, and that port A and port B never address one cell in one cycle.
 
 Both models report no error at their reduced size. The ``event_messages`` model, with crossing
-numbers modulo 8 and a window of two, follows the runs in which every lane that the builder waits
-for delivers its fragments before the wait ends. It accepts a crossing sent twice, two triggers
-joined in one event or a good fragment dropped only in the limits of the Interface document,
-section Event building: after a corrupted crossing has been sent, with a lane whose order is
-unknown, when the wait of rule 4 ends without a lane's next slot, or when a crossing number
-repeats within the heads and next slots. It also checks that a wait in which every present lane
+numbers modulo 8, a window of two and gaps of almost one orbit and of exactly one orbit, follows
+the runs in which every lane that the builder waits for delivers its fragments before the wait
+ends. It accepts a crossing sent twice, two triggers joined in one event or a good fragment
+dropped only in the limits of the Interface document, section Event building: after a corrupted
+crossing has been sent, with a lane whose order is unknown that lost fragments on both sides of a
+step back, when a lane loses its fragment of the first crossing after a step back to within the
+window and its next crossing lies inside the window, and in one case after a gap of one orbit
+whose run then either loses a second fragment or leaves the skew (the model checks the drop before
+it can tell which). It also checks that a wait in which every present lane
 holds a head of one crossing ends at once, the model's form of the latency. Each planted bug is
-found: no rule 4 under rule 3 e. loses a crossing on every lane, release 1.1's and release
-1.4's event-building rules drop a fragment before its crossing is passed, release 1.6's rules
-and its wait for a stepped head alone fail the latency check, its rule 4 alone sends a crossing
-in two events, and a prefetch of an empty fragment reads outside the completed slots. The Event-building models document gives the sizes,
-results, traces and what the models leave out.
+found: no rule 4 under rule 3 e. loses a crossing on every lane, release 1.1's and release 1.4's
+event-building rules drop a fragment before its crossing is passed, release 1.6's rules and its
+wait for a stepped head alone fail the latency check, its rule 4 alone sends a crossing in two
+events, release 1.8's rules and release 1.10's stepped heads with release 1.8's rule 4 join two
+triggers in one event, release 1.10's rule 4 with release 1.8's stepped heads drops a fragment of
+skewed lanes after a gap of one orbit, and a prefetch of an empty fragment reads outside the
+completed slots. The Event-building models document gives the sizes, results, traces and what the
+models leave out.
 
 Two of those readings fix the design:
 

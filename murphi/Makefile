@@ -28,7 +28,8 @@ $(MODELS):
 	$(call check,$@,$@.m)
 
 # model.variant pairs, each must report an error
-PLANTED = event_messages.1 event_messages.2 event_messages.3 event_messages.4 event_messages.5 event_messages.6 slot_pipeline.1
+PLANTED = event_messages.1 event_messages.2 event_messages.3 event_messages.4 event_messages.5 event_messages.6 \
+  event_messages.7 event_messages.8 event_messages.9 slot_pipeline.1
 
 planted:
 	mkdir -p $(BUILD)
@@ -58,4 +59,13 @@ planted:
 	$(call check,$@,$(BUILD)/$@.m)
 
 %_planted6:
+	$(call check,$@,$(BUILD)/$@.m)
+
+%_planted7:
+	$(call check,$@,$(BUILD)/$@.m)
+
+%_planted8:
+	$(call check,$@,$(BUILD)/$@.m)
+
+%_planted9:
 	$(call check,$@,$(BUILD)/$@.m)

@@ -12,7 +12,9 @@ const
   -- its first missed wait, every head outside the window dropped unless all are),
   -- 3 release 1.4's rules (no lane order, every head behind the window is late),
   -- 4 release 1.6's rules (an unconfirmed stepped head always waited for, rule 4
-  -- on heads only), 5 release 1.6's wait alone, 6 release 1.6's rule 4 alone
+  -- on heads only), 5 and 6 release 1.8's rules with release 1.6's wait or with its
+  -- rule 4, 7 release 1.8's rules, 8 release 1.10's stepped heads with release
+  -- 1.8's rule 4, 9 release 1.10's rule 4 with release 1.8's stepped heads
   VARIANT: 0;
 
 type
@@ -67,7 +69,7 @@ var
   header: array [lane_t] of array [step_t] of crossing_t;
   carried: array [step_t] of boolean;
   joined: array [step_t] of boolean;
-  unordered: boolean;
+  passed_step: array [step_t] of boolean;
   step_back_at: cursor_t;
   passed: cursor_t;
   guessed: array [lane_t] of boolean;
@@ -146,7 +148,24 @@ end;
 -- rule 4 reads the lanes' next slots (not in releases 1.1, 1.4 and 1.6)
 function rule4_reads_next(): boolean;
 begin
-  return VARIANT = 0 | VARIANT = 1 | VARIANT = 5;
+  return VARIANT = 0 | VARIANT = 1 | VARIANT = 5 | VARIANT = 7 | VARIANT = 8 | VARIANT = 9;
+end;
+
+-- release 1.10's stepped heads: a head with the crossing of another lane's own step
+function shares_steps(): boolean;
+begin
+  return VARIANT = 0 | VARIANT = 1 | VARIANT = 8;
+end;
+
+-- release 1.10's rule 4: the event numbers order the heads when the next slots do not
+function orders_by_event(): boolean;
+begin
+  return VARIANT = 0 | VARIANT = 1 | VARIANT = 9;
+end;
+
+function head_step(l: lane_t): step_t;
+begin
+  return table[l].entry[table[l].head].step;
 end;
 
 -- lane order
@@ -158,7 +177,7 @@ end;
 
 -- behind the window and at or behind the lane's order, unless the lane's next
 -- fragment lies after that order
-function stepped(l: lane_t): boolean;
+function own_step(l: lane_t): boolean;
 begin
   if VARIANT = 2 | VARIANT = 3 | !builder.started | !(enabled[l] & has_head(l)) | !order_known(l) then
     return false;
@@ -169,9 +188,17 @@ begin
   return table[l].count < 2 | behind(builder.order[l], next_crossing(l));
 end;
 
+-- skewed lanes are judged alike whether or not their next slot has arrived
+function stepped(l: lane_t): boolean;
+begin
+  return own_step(l)
+       | (shares_steps() & enabled[l] & has_head(l)
+          & exists k: lane_t do k != l & own_step(k) & head_crossing(k) = head_crossing(l) end);
+end;
+
 function unconfirmed(l: lane_t): boolean;
 begin
-  return stepped(l) & table[l].count < 2;
+  return own_step(l) & table[l].count < 2;
 end;
 
 function any_stepped(): boolean;
@@ -361,21 +388,37 @@ begin
   return forall l: lane_t do (enabled[l] & has_head(l)) -> shown_later(l) end;
 end;
 
--- when every head is shown later, none is set aside
-function later_head(k: lane_t): boolean;
+-- complete and decisive: every lane with a differing head shows its next slot,
+-- and some but not every head is shown later
+function order_shown(): boolean;
 begin
-  return shown_later(k) & !all_shown_later();
+  return !(exists l: lane_t do order_pending(l) end)
+       & (exists l: lane_t do shown_later(l) end) & !all_shown_later();
 end;
 
-function number_repeated(): boolean;
+-- another head with a different crossing has an earlier event number; the
+-- event number counts the triggers, so the model uses the source step
+function event_later(k: lane_t): boolean;
 begin
-  return exists l: lane_t do exists i: slot_t do exists k: lane_t do exists j: slot_t do
-    !isundefined(table[l].entry[i].step) & !isundefined(table[k].entry[j].step)
-    & table[l].entry[i].crossing = table[k].entry[j].crossing
-    & table[l].entry[i].step != table[k].entry[j].step
-    & table[l].entry[i].crossing = source[table[l].entry[i].step]
-    & table[k].entry[j].crossing = source[table[k].entry[j].step]
-  end end end end;
+  return enabled[k] & has_head(k)
+       & exists l: lane_t do
+           l != k & enabled[l] & has_head(l) & head_crossing(l) != head_crossing(k)
+           & head_step(l) < head_step(k)
+         end;
+end;
+
+function all_event_later(): boolean;
+begin
+  return forall l: lane_t do (enabled[l] & has_head(l)) -> event_later(l) end;
+end;
+
+-- when every head would be set aside, none is
+function later_head(k: lane_t): boolean;
+begin
+  if orders_by_event() & !order_shown() then
+    return event_later(k) & !all_event_later();
+  end;
+  return shown_later(k) & !all_shown_later();
 end;
 
 procedure choose_after_reset();
@@ -383,7 +426,7 @@ var best: lane_index_t;
 var best_count: lane_index_t;
 begin
   -- rule 4, a head holding every other head first, then the most, lowest lane on
-  -- tie, among the heads that no lane shows as later
+  -- tie, among the heads not set aside
   best := LANES;
   best_count := 0;
   for l: lane_t do
@@ -398,12 +441,6 @@ begin
     end;
   end;
   builder.chosen := head_crossing(best);
-  -- a crossing number that two steps of the source share, held twice in the
-  -- slot tables, makes their order unknown, and rule 4 can take the later one
-  -- first
-  if number_repeated() then
-    unordered := true;
-  end;
 
   for k: lane_t do
     if enabled[k] & has_head(k) & !holds(best, k) & !later_head(k) then
@@ -428,6 +465,35 @@ begin
   end;
 end;
 
+-- a step that a waited lane has been passed by counts as lost, because the
+-- lane can only have lost it
+function lost(l: lane_t; s: step_t): boolean;
+begin
+  return fate[l][s] = skipped | fate[l][s] = abandoned
+       | (fate[l][s] = pending & s < left_behind[l]);
+end;
+
+-- fragments lost or corrupted so far
+function faults(): 0..LANES * STEPS;
+var n: 0..LANES * STEPS;
+begin
+  n := 0;
+  for l: lane_t do
+    if enabled[l] then
+      for s: step_t do
+        if lost(l, s) then
+          n := n + 1;
+        elsif !isundefined(header[l][s]) then
+          if header[l][s] != source[s] then
+            n := n + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 -- a completed fragment with a corrupted crossing number is in a slot table
 function corrupted_held(): boolean;
 begin
@@ -435,6 +501,37 @@ begin
     !isundefined(table[l].entry[k].step)
     & table[l].entry[k].crossing != source[table[l].entry[k].step]
   end end;
+end;
+
+-- lane l's head is the first crossing after a step back to within the window's
+-- width behind the last crossing sent, its next slot lies after its order, and
+-- another lane lost that crossing while the crossing after it lies inside the
+-- window
+function passed_after_step(l: lane_t): boolean;
+var s: step_t;
+begin
+  s := head_step(l);
+  if s != step_back_at | s + 1 >= STEPS | table[l].count < 2 | !order_known(l) then
+    return false;
+  end;
+  return distance(source[s], builder.last) < WINDOW & inside(builder.last, source[s + 1])
+       & !behind(builder.order[l], next_crossing(l))
+       & exists k: lane_t do k != l & enabled[k] & lost(k, s) end;
+end;
+
+-- lane l lost the step before a gap of exactly one orbit, which was sent from
+-- a present lane that has no head and lost lane l's head step
+function lost_before_orbit(l: lane_t): boolean;
+var s: step_t;
+begin
+  s := head_step(l);
+  if s = 0 | s != step_back_at then
+    return false;
+  end;
+  return source[s] = source[s - 1] & builder.last = source[s] & lost(l, s - 1)
+       & exists k: lane_t do
+           k != l & present(k) & !has_head(k) & fate[k][s - 1] = sent & lost(k, s)
+         end;
 end;
 
 procedure start_event();
@@ -456,25 +553,6 @@ begin
       taken[table[l].entry[table[l].head].step] := true;
     end;
   end;
-  for l: lane_t do
-    -- lanes are sampled here, a fragment completed later is judged at a later
-    -- wait, and a fragment behind a later or kept head is passed over; a
-    -- fragment of another step that repeats the crossing number is not the
-    -- event's crossing, and a corrupted number in a next slot can mislead rule 4
-    if enabled[l] & !builder.take[l] & !(has_head(l) & holds_crossing(builder.chosen, head_crossing(l)))
-       & !corrupted_held() & !unordered then
-      for k: slot_t do
-        if !isundefined(table[l].entry[k].crossing) then
-          if table[l].entry[k].crossing = builder.chosen & taken[table[l].entry[k].step] then
-            error "timeout block for a lane holding the crossing";
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- a crossing of the source is carried by one event only, unless a corrupted
-  -- crossing has been sent or it was joined to another crossing of the source
   chosen_step := 0;
   for l: lane_t do
     if builder.take[l] then
@@ -488,14 +566,47 @@ begin
     end;
   end;
 
-  -- a lane without an order cannot tell a new sequence from the old one
+  -- a lane that was waited for and takes no block has no fragment of this
+  -- step still to come, and the checks below stop at a run that is not followed
+  for l: lane_t do
+    if waited[l] & !builder.take[l] then
+      if chosen_step + 1 > left_behind[l] then
+        left_behind[l] := chosen_step + 1;
+      end;
+      if writer[l].filling then
+        if writer[l].step < left_behind[l] then
+          slow_lane := true;
+        end;
+      end;
+    end;
+  end;
+
+  for l: lane_t do
+    -- lanes are sampled here, a fragment completed later is judged at a later
+    -- wait, and a fragment behind a later or kept head is passed over; a
+    -- fragment of another step that repeats the crossing number is not the
+    -- event's crossing, and a corrupted number in a next slot can mislead rule 4
+    if enabled[l] & !builder.take[l] & !(has_head(l) & holds_crossing(builder.chosen, head_crossing(l)))
+       & !corrupted_held() & !slow_lane then
+      for k: slot_t do
+        if !isundefined(table[l].entry[k].crossing) then
+          if table[l].entry[k].crossing = builder.chosen & taken[table[l].entry[k].step] then
+            error "timeout block for a lane holding the crossing";
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- a lane without an order cannot tell a new sequence from the old one, which
+  -- is accepted only in a run with two faults
   for l: lane_t do
     if builder.take[l] then
-      s := table[l].entry[table[l].head].step;
+      s := head_step(l);
       for k: lane_t do
         if builder.take[k] & k != l & header[l][s] = source[s] & !corrupted_sent then
-          if table[k].entry[table[k].head].step != s then
-            if order_known(l) & order_known(k) then
+          if head_step(k) != s then
+            if ((order_known(l) & order_known(k)) | faults() < 2) & !slow_lane then
               error "event joins two crossings of the source";
             end;
             joined[s] := true;
@@ -504,10 +615,13 @@ begin
       end;
     end;
   end;
+
+  -- a crossing of the source is carried by one event only, unless a corrupted
+  -- crossing has been sent or it was joined to another crossing of the source
   for l: lane_t do
     if builder.take[l] then
       s := table[l].entry[table[l].head].step;
-      if header[l][s] = source[s] & carried[s] & !corrupted_sent & !joined[s] & !unordered then
+      if header[l][s] = source[s] & carried[s] & !corrupted_sent & !joined[s] & !slow_lane then
         error "crossing sent in two events";
       end;
     end;
@@ -525,28 +639,13 @@ begin
     passed := chosen_step + 1;
   end;
 
-  -- a lane that was waited for and takes no block has no fragment of this
-  -- step still to come
-  for l: lane_t do
-    if waited[l] & !builder.take[l] then
-      if chosen_step + 1 > left_behind[l] then
-        left_behind[l] := chosen_step + 1;
-      end;
-      if writer[l].filling then
-        if writer[l].step < left_behind[l] then
-          slow_lane := true;
-        end;
-      end;
-    end;
-  end;
-
   builder.sending := true;
   builder.next_lane := 0;
 end;
 
 -- initial state after rst_n
 
-ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean do
+ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS; lane1_enabled: boolean do
   startstate "after rst_n"
   begin
     enabled[0] := true;
@@ -554,7 +653,8 @@ ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean
 
     -- the source counts up and jumps once when jump_at is nonzero
     source[0] := 0;
-    -- a jump that lands behind the window steps back
+    -- a jump that lands behind the window steps back, and a jump of CROSSINGS
+    -- (a gap of exactly one orbit) repeats the crossing number
     if jump_at > 0 & jump - 1 >= CROSSINGS / 2 then
       step_back_at := jump_at;
     else
@@ -590,6 +690,7 @@ ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean
     for s: step_t do
       carried[s] := false;
       joined[s] := false;
+      passed_step[s] := false;
     end;
     for l: lane_t do
       waited[l] := false;
@@ -597,7 +698,6 @@ ruleset jump_at: 0..STEPS-1; jump: WINDOW+1..CROSSINGS-1; lane1_enabled: boolean
       guessed[l] := false;
     end;
     corrupted_sent := false;
-    unordered := false;
     passed := 0;
     slow_lane := false;
     corrupt_budget := 1;
@@ -616,10 +716,28 @@ end;
 
 -- lane decoder and fragment writer
 
+-- A gap of exactly one orbit lasts about 10,450 core cycles, longer than any
+-- wait below that TIMEOUT. The first lane to reach the step after it waits
+-- until every table is empty, no fragment is open and every lane is past the
+-- step before it.
+function may_open(l: lane_t): boolean;
+var s: cursor_t;
+begin
+  s := cursor[l];
+  if s = 0 | s >= STEPS then
+    return true;
+  end;
+  if source[s] != source[s - 1] then
+    return true;
+  end;
+  return (exists k: lane_t do cursor[k] > s end)
+       | forall k: lane_t do !writer[k].filling & table[k].count = 0 & cursor[k] >= s end;
+end;
+
 ruleset l: lane_t do
 
   rule "fragment opens"
-    cursor[l] < STEPS & !writer[l].filling & table[l].count < SLOTS
+    cursor[l] < STEPS & !writer[l].filling & table[l].count < SLOTS & may_open(l)
   ==>
   begin
     if cursor[l] < left_behind[l] then
@@ -639,6 +757,7 @@ ruleset l: lane_t do
     rule "fragment opens with a corrupted crossing"
       (offset = WINDOW + 1 | offset = CROSSINGS - 1)
       & cursor[l] < STEPS & !writer[l].filling & table[l].count < SLOTS & corrupt_budget > 0
+      & may_open(l)
     ==>
     begin
       if cursor[l] < left_behind[l] then
@@ -656,7 +775,7 @@ ruleset l: lane_t do
   end;
 
   rule "fragment missing"
-    cursor[l] < STEPS & !writer[l].filling
+    cursor[l] < STEPS & !writer[l].filling & may_open(l)
   ==>
   begin
     fate[l][cursor[l]] := skipped;
@@ -743,29 +862,6 @@ begin
       end;
     end;
   end;
-  -- rule 4 waits for the next slot of a lane whose head differs from another
-  -- head; a wait that ends without it has passed that lane's fragments of the
-  -- steps up to the latest among the heads, and rule 4 then compares heads
-  -- without that lane's order
-  if first_choice() then
-    for l: lane_t do
-      if order_pending(l) then
-        unordered := true;
-        for k: lane_t do
-          if enabled[k] & has_head(k) then
-            if table[k].entry[table[k].head].step + 1 > left_behind[l] then
-              left_behind[l] := table[k].entry[table[k].head].step + 1;
-            end;
-          end;
-        end;
-        if writer[l].filling then
-          if writer[l].step < left_behind[l] then
-            slow_lane := true;
-          end;
-        end;
-      end;
-    end;
-  end;
   mark_missing();
 
   for l: lane_t do
@@ -777,10 +873,17 @@ begin
     for l: lane_t do
       if drop[l] then
         -- a lane with a known order loses no fragment of a step not yet passed,
-        -- unless that order came from such a loss
+        -- unless that order came from such a loss in a run with two faults,
+        -- another lane lost the first crossing after a step back of less than a
+        -- window, or the lane lost the step before a gap of exactly one orbit and
+        -- the wait passed the other lane
         s := table[l].entry[table[l].head].step;
-        if header[l][s] = source[s] & s >= passed & corrupt_budget > 0 & order_known(l) & !guessed[l]
-           & !unordered then
+        if passed_after_step(l) then
+          passed_step[s] := true;
+        end;
+        if header[l][s] = source[s] & s >= passed & corrupt_budget > 0 & order_known(l)
+           & !(guessed[l] & faults() >= 2) & !passed_step[s] & !lost_before_orbit(l)
+           & !slow_lane then
           error "fragment dropped before its crossing was passed";
         end;
         if late_head(l) then
