@@ -3,15 +3,16 @@ another lane's stepped head is stepped too. Rule 4 takes the order from the head
 (a head 1 to 7 numbers after a different head comes later) when a next slot is missing, when no
 next slot shows another head or when the next slots would set every head aside, and sets no head
 aside when the event numbers would set aside every head. With its self-tests come new segments of
-the latency run (skewed lanes after a gap of one orbit), the slip run (the same after one orbit
-less five crossings with lanes 1 and 2 ahead, and a fragment lost at the first crossing after
-rst_n before a step back by one crossing), the lanes run (the same before a step back to 2990,
-with TIMEOUT 9,974 ending the first wait between the lanes) and the errors run (heads shown both
-ways with equal event numbers, event numbers that would set every head aside, a rule 4 tie with
-event numbers 8 apart, next slots seen on some lanes only when the wait ends on TIMEOUT, event
-numbers equal and 8 apart among three crossings, and skewed lanes after one orbit less one
-crossing with lane 2's fragment lost before the gap). Errors segment 4 and firstpause segment 3
-follow the new rule 4.
+the latency run (skewed lanes after a gap of one orbit, and a corrupted crossing number inside the
+window beside a head that is stepped only through another lane's and has no next slot), the slip
+run (the same after one orbit less five crossings with lanes 1 and 2 ahead, and a fragment lost
+at the first crossing after rst_n before a step back by one crossing), the lanes run (the same
+before a step back to 2990, with TIMEOUT 9,974 ending the first wait between the lanes) and the
+errors run (heads shown both ways with equal event numbers, event numbers that would set every
+head aside, a rule 4 tie with event numbers 8 apart, next slots seen on some lanes only when the
+wait ends on TIMEOUT, event numbers equal and 8 apart among three crossings, and skewed lanes
+after one orbit less one crossing with lane 2's fragment lost before the gap). Errors segment 4
+and firstpause segment 3 follow the new rule 4.
 --- a/model/ilama_model.py
 +++ b/model/ilama_model.py
 @@ -523,16 +523,21 @@
@@ -194,7 +195,7 @@ follow the new rule 4.
      builder, events = run_crossings([crossings] * 3 + [[("gap", 1)] + crossings[1:]])
 --- a/model/generate_cases.py
 +++ b/model/generate_cases.py
-@@ -411,6 +411,12 @@
+@@ -411,8 +411,20 @@
      case.act(ACT_RESET)
      case.act(ACT_GO, data=3)
      step_latency(case, rng, 2, 2000, follow=True)
@@ -204,10 +205,19 @@ follow the new rule 4.
 +    case.act(ACT_RESET)
 +    case.act(ACT_GO, data=4)
 +    skewed_orbit(case, rng, 3, 3001)
++
++    # a crossing inside the window beside stepped heads without a next slot
++    next_segment(case, 5)
++    case.act(ACT_RESET)
++    case.act(ACT_GO, data=5)
++    inside_beside_step(case, rng, 4)
      end_all(case)
-     case.params[P_LATENCY] = len(plans) + 2
+-    case.params[P_LATENCY] = len(plans) + 2
++    case.params[P_LATENCY] = len(plans) + 3
      return case
-@@ -739,11 +745,45 @@
+ 
+ 
+@@ -739,11 +751,45 @@
      case.act(ACT_GO, data=4)
      late_onto_step(case, rng, 3)
  
@@ -254,7 +264,7 @@ follow the new rule 4.
      end_all(case)
      return case
  
-@@ -911,6 +951,18 @@
+@@ -911,6 +957,18 @@
      case.act(ACT_WRITE, address=REG_TIMEOUT, data=3000)
      case.act(ACT_GO, data=3)
      payload_lock(case, rng, 2)
@@ -273,7 +283,7 @@ follow the new rule 4.
      end_all(case)
      return case
  
-@@ -1098,9 +1150,10 @@
+@@ -1098,9 +1156,10 @@
      case.setup.append((REG_TIMEOUT, timeout))
  
      # after rst_n: a fragment lost before a jump of the crossing numbers, a late fragment of a
@@ -286,7 +296,7 @@ follow the new rule 4.
          next_segment(case, segment + 1)
          case.act(ACT_RESET)
          case.act(ACT_WRITE, address=REG_TIMEOUT, data=segment_timeout)
-@@ -1203,14 +1256,17 @@
+@@ -1203,14 +1262,17 @@
      case.check(REG_STATUS, 0x040F)
  
  
@@ -310,7 +320,7 @@ follow the new rule 4.
      for lane, stream in enumerate(case.lanes):
          stream.fragments = []
          elements = lane_elements(rng, rng.randrange(4))
-@@ -1231,6 +1287,109 @@
+@@ -1231,6 +1293,182 @@
      case.check(REG_STATUS, 0x000F)
  
  
@@ -417,10 +427,83 @@ follow the new rule 4.
 +    case.check(REG_STATUS, 0x000F)
 +
 +
++# Lane 3's lag behind the other lanes and lane 2's elements in its fragment of 1490 in the
++# segment with a crossing inside the window beside stepped heads
++INSIDE_LAG = 16
++INSIDE_LONG = 40
++
++
++def inside_beside_step(case, rng, segment):
++    """TIMEOUT at its reset value, lane 3 INSIDE_LAG crossings behind the other lanes. From rst_n,
++    crossing 1500 (event number 0) on every lane, lane 2's with bit 15 of its count word set, so
++    1500 leaves after TIMEOUT with a timeout block for lane 2 and lane 2 has no order. After a gap
++    of one orbit less 20 crossings come 1480 and 1490 (event numbers 1 and 2), 10 crossings apart,
++    and then 1491 and 1492 back to back. Lane 3's fragment of 1480 carries the corrupted crossing
++    number 1512, inside the window, and completes last. Lanes 0 and 1 then hold 1480 with 1490
++    behind it, at or behind their order 1500, and lane 2 holds 1480 with its fragment of 1490
++    (INSIDE_LONG elements) still arriving. Lane 2's head is a stepped head only through the other
++    lanes' heads, so the builder does not wait for its next slot, and 1512 leaves at once with
++    lane 3's block alone. Then 1480 leaves by rule 4 (numbered 17) with a timeout block for lane
++    3, and 1490 to 1492 leave whole."""
++    before = 1500
++    first = 1480
++    second = 1490
++    corrupted = 1512
++    after = [1491, 1492]
++    start = 20
++    step = start + ORBIT - (before - first)
++    for lane, stream in enumerate(case.lanes):
++        stream.fragments = []
++        lag = INSIDE_LAG if lane == 3 else 0
++        elements = lane_elements(rng, rng.randrange(4))
++        count_word = 0x8000 | len(elements) if lane == 2 else None
++        stream.pad_to(start + lag)
++        stream.fragment(fragment_words(before, 0, elements, count_word=count_word), before, 0)
++        stream.pad_to(step + lag)
++        if lane == 3:
++            stream.fragment(fragment_words(corrupted, 1, lane_elements(rng, 2, 64)), corrupted, 1)
++            stream.command(CMD_ALIGN, corrupted)
++        else:
++            small_fragment(rng, stream, first, 1)
++        stream.pad_to(max(stream.cycle, step + second - first + lag))
++        count = INSIDE_LONG if lane == 2 else rng.randrange(4)
++        stream.fragment(fragment_words(second, 2, lane_elements(rng, count)), second, 2)
++        for i, crossing in enumerate(after):
++            small_fragment(rng, stream, crossing, 3 + i)
++
++    # lanes 0 and 1 show their next slot and lane 2 its head, but not its next slot, before
++    # lane 3's trailer
++    trailer = {lane: {(c, e): end for c, e, _, end in stream.fragments}
++               for lane, stream in enumerate(case.lanes)}
++    last = trailer[3][(corrupted, 1)]
++    assert all(trailer[lane][(second, 2)] + 4 <= last for lane in (0, 1))
++    assert trailer[2][(first, 1)] + 4 <= last
++    assert trailer[2][(second, 2)] >= last + 30
++
++    records = [records_of(stream, segment) for stream in case.lanes]
++    assert [r.lost for r in records[2]] == [True] + [False] * 4
++    expected = [(before, 0, [2], False), (corrupted, 1, [0, 1, 2], False), (first, 17, [3], False)]
++    expected += [(c, 18 + i, [], False) for i, c in enumerate([second] + after)]
++
++    # the same outcome whether or not lane 2's next slot is seen when the wait for 1512 ends
++    for hidden in (True, False):
++        lane_items = [items(r) for r in records]
++        lane_items[2].insert(1, ("gap", 1))
++        if hidden:
++            lane_items[2].insert(3, ("gap", 2))
++        builder = Builder(Config())
++        builder.run(lane_items)
++        assert crossing_events(builder) == expected, crossing_events(builder)
++        assert builder.drop_count == 0
++    case.section(builder)
++    case.counters(builder, records)
++    case.check(REG_STATUS, 0x000F)
++
++
  def small_fragment(rng, stream, crossing, event):
      stream.fragment(fragment_words(crossing, event, lane_elements(rng, rng.randrange(4))), crossing, event & 0xF)
  
-@@ -1301,29 +1460,109 @@
+@@ -1301,29 +1539,109 @@
      case.check(REG_STATUS, 0x000F)
  
  
@@ -540,7 +623,7 @@ follow the new rule 4.
  def late_fragment(case, rng, segment):
      """Crossing 100 on lanes 0 to 2 leaves after TIMEOUT with a timeout block for lane 3, whose
      fragment of 100 comes 500 lane cycles later (1,466 core cycles against a TIMEOUT of 800).
-@@ -1943,23 +2182,32 @@
+@@ -1943,23 +2261,32 @@
      case.check(REG_STATUS, 0x000F)
  
  
