@@ -6,13 +6,14 @@ north of the link macro row, takes the four lanes and drives the event stream on
 and reaches the chip clock, reset, ring and scan pins on its north edge. Ports, formats, registers
 and resets are specified in the Interface document.
 
-The release to integrate is 1.8 (section Release 1.8), signed off in both modes at every corner
-in run U1, also with ``--release``. Releases 1.0 to 1.2 are withdrawn, because each has the failures that release 1.4
-repairs, and releases 1.3, 1.4 and 1.5 are withdrawn, because they carry the failures of the
-Design review, rows 43 to 46, which release 1.8 repairs. Their sections stay below, because the
-figures of these notes are given for release 1.0 (run F3, signed off from a clean clone of
-``a6302d8``) or release 1.4 where a release differs, and release 1.8 keeps release 1.4's ports,
-pins, clocks and budgets. Figures that come from a run name it.
+The release to integrate is 1.10 (section Release 1.10), signed off in both modes at every corner
+in run V1, also with ``--release``. Releases 1.0 to 1.2 are withdrawn, because each has the
+failures that release 1.4 repairs, releases 1.3, 1.4 and 1.5 are withdrawn, because they carry
+the failures of the Design review, rows 43 to 46, and releases 1.8 and 1.9 are replaced by 1.10
+and 1.11, because they carry the failures of rows 47 and 48. Their sections stay below, because
+the figures of these notes are given for release 1.0 (run F3, signed off from a clean clone of
+``a6302d8``) or release 1.4 where a release differs, and releases 1.8 and 1.10 keep release 1.4's
+ports, pins, clocks and budgets. Figures that come from a run name it.
 
 Release 1.1
 -----------
@@ -259,7 +260,34 @@ activity. Like
 release 1.4 it keeps the hold check of every scan hop in its shift views, and it has no spare
 cells. Releases 1.6 and 1.7, the first repair of rows 43 and 44 and its speed grade, were laid out
 and not signed off (run record Release 1.6), and release 1.8 and its speed grade 1.9 replace them.
-Release 1.9 has passed its function checks and has not been laid out.
+Release 1.9 has passed its function checks and has not been laid out. Releases 1.8 and 1.9
+carry the failures of the Design review, rows 47 and 48, and release 1.10 and its speed grade 1.11
+replace them.
+
+Release 1.10
+------------
+
+Release 1.10 is release 1.8's function with the repairs of the Design review, rows 47 and 48:
+event building after a step back of the crossing numbers with skewed lanes, and after a fragment
+lost at the first crossing after ``rst_n``. Its ports, registers, clocks, port budgets and
+constraints are release 1.8's. The rules that changed are rules 3 and 4 of the Interface
+document, section Event building. For the chip it means that a gap in the triggers of one orbit,
+or of one orbit less a few crossings, costs no fragment while the trigger logic keeps the lanes
+within the skew that the block is built for, whichever lane's next fragment completes first, and
+that after ``rst_n`` the first crossings leave in trigger order when one lane lost its first
+fragment, also when ``TIMEOUT`` ends the wait before the other lanes' next fragments complete. The
+trigger logic must send each fragment's event number in header bits [15:12], as it does for the
+ID mismatch flag, since rule 4 now reads it. A lane that loses its fragment of the first crossing
+after such a gap can still cost that trigger on every lane, as rule 3 states.
+
+Release 1.10 is a full implementation in release 1.0's outline with release 1.0's pins and pin
+order, which its sign-off freezes against release 1.0's floorplan database. Its views are in
+``eco/trigger_order/views/`` and come from run V1 (run record Release 1.10), which signed off with
+setup +0.033 ns at the slow corner, hold +0.051 ns in ``func`` and +0.049 ns in ``shift`` at the
+fast corner, core clock insertion 2.029 ns and skew 0.497 ns (slow, extracted), static IR drop
+0.166% on VDD and 0.212% on VSS, and 66.68 mW on the ``workload`` activity. Like release 1.4 it
+keeps the hold check of every scan hop in its shift views, and it has no spare cells. Release
+1.11, its 125 MHz speed grade, has passed its function checks and has not been laid out.
 
 Outline and pins
 ----------------
@@ -310,8 +338,9 @@ sign-off's results from ``build/signoff/ilama_evb``, and writes the views to
 whose result lines are kept in ``handoff/checks``, and ``MANIFEST`` is written only once every
 check has passed. The release hand-off was made from run F3's database in the clean clone; every
 check passed, and the manifest and check lines are in the release record (``runs/release.rst``).
-Release 1.8's views come from ``make order-handoff`` on run U1's database, with the same checks,
-and its text views are committed under ``eco/lane_order/views/``.
+Release 1.10's views come from ``make trigger-handoff`` on run V1's database, with the same
+checks, and its text views are committed under ``eco/trigger_order/views/``. Release 1.8's came
+from ``make order-handoff`` on run U1's database and stay under ``eco/lane_order/views/``.
 
 .. list-table::
    :header-rows: 1

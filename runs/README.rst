@@ -695,6 +695,28 @@ Placement figures are with ideal clocks and estimated wires. The records below t
      - 0
      - 48,862
      - 1.286
+   * - V0
+     - before ``2f25055`` (19)
+     - release 1.10's first netlist, clock tree, global routing stopped
+     - -3.009
+     - -209.493
+     - +0.080 (fast)
+     -
+     - 
+     -
+     - 49,362
+     -
+   * - V1
+     - ``44a89ff`` (20)
+     - release 1.10, GDS, last stage, closing stage, ``signoff --record``
+     - +0.033
+     - 0.000
+     - +0.049 (fast, ``shift``)
+     - 0.497
+     - 0
+     - 0
+     - 49,504
+     - 1.295
 
 (1) With the working-tree versions of ``flow/cts.tcl`` and ``flow/route.tcl`` that preceded
 their first commit in ``45d9831``.
@@ -776,6 +798,14 @@ figures are those of the balance stage, the last before detailed routing.
 rules of ``f47d4c2`` up to release 1.6's last stage and those of ``97bd98e`` for the closing stage,
 the fill and sign-off; the closing stage passed the database on unchanged.
 
+(19) Release 1.10 in ``build/ilama_evb_trigger_order``, recorded in ``trigger_order.rst``, with
+the working tree's RTL that compared the crossings of the shared step with a comparator of its
+own; ``2f25055`` compares them through the pairwise distances. WNS, TNS and hold are those of the clock-tree stage; global routing was stopped in its
+overflow rounds.
+
+(20) Release 1.10 in ``build/ilama_evb_trigger_order`` on a new machine, recorded in
+``trigger_order.rst``, with the floorplan, grid and placement databases of a scratch placement of
+the same netlist; the frozen check read release 1.0's floorplan database.
 F4's record gives no clock check figure. F4 and F5 are recorded in ``release.rst``.
 
 Cells count every instance of the netlist, tie cells, buffers and the eight macros included.
@@ -801,3 +831,4 @@ Records
    repair
    step_back
    lane_order
+   trigger_order

@@ -127,3 +127,19 @@ ilama_evb_step_back,setup_slack_ns,-0.055512
 ilama_evb_step_back,synth_cells,48915
 ilama_evb_step_back,timed_endpoints,55081
 ilama_evb_step_back,wire_length_um,4.21081e+06
+ilama_evb_trigger_order,bench_element_bits,24
+ilama_evb_trigger_order,bench_lane_mbps,2565.1
+ilama_evb_trigger_order,bench_latency_cycles,11
+ilama_evb_trigger_order,cell_area_um2,1.29527e+06
+ilama_evb_trigger_order,core_area_um2,4.24625e+06
+ilama_evb_trigger_order,die_area_um2,4.50649e+06
+ilama_evb_trigger_order,excepted_endpoints,2148
+ilama_evb_trigger_order,exceptions,33
+ilama_evb_trigger_order,hold_slack_ns,0.049159
+ilama_evb_trigger_order,max_delays_ns,4
+ilama_evb_trigger_order,period_ns,8.51
+ilama_evb_trigger_order,power_mw,66.6798
+ilama_evb_trigger_order,setup_slack_ns,0.033045
+ilama_evb_trigger_order,synth_cells,49504
+ilama_evb_trigger_order,timed_endpoints,55249
+ilama_evb_trigger_order,wire_length_um,4.27232e+06

@@ -99,3 +99,109 @@ taken. Release 1.10's RTL as laid out compares the crossings of two heads throug
 distances that the builder already forms (``distance_pair == 0``) rather than with a second
 comparator. That netlist (run V1) mapped the lane paths within release 1.8's range and placed at
 -4.504 ns, and it went on to the clock tree. The flow's synthesis is unchanged.
+
+Run V1, release 1.10
+--------------------
+
+V1 took release 1.10 from its netlist (49,512 cells with the macros, 2,138,278 um2, against
+48,870 and 2,135,204 um2 for release 1.8) to GDS in release 1.0's outline. The floorplan,
+grid and placement databases are those of the scratch placement above, copied into the build
+folder once ``make trigger-synth`` had written the same netlist (``cmp`` equal), with the stage
+stamps written first, so that ``make trigger-finish`` started at the clock tree. Placement took
+585 s (-4.504 ns with ideal clocks, TNS -607.5 ns), the tree 402 s (-0.550 ns, TNS -1.887 ns; U1:
+-0.091 ns), and global routing 1,377 s with no overflow after its extra rounds, from -1.120 ns
+before its repair to -0.134 ns (TNS -0.444 ns) after two rounds (U1: -0.076 ns).
+
+Release 1.0's detailed routing stage ended in 1,903 s with no router marker. Its antenna rounds
+took the nets over the rule from 30 to 2 to none, so the diode rounds were not needed. The
+extraction read::
+
+   extracted slow: setup wns -0.264 tns -0.534, hold wns -0.007 tns -0.007
+   extracted fast: setup wns 2.480 tns 0.000, hold wns -0.007 tns -0.017
+
+The ECO rounds (2,030 s) ended at::
+
+   round 2 slow: setup wns 0.010 tns 0.000, hold wns 0.167 tns 0.000
+   round 2 fast: setup wns 2.480 tns 0.000, hold wns 0.051 tns 0.000
+   round 2: 0 pins over a slew, capacitance or fanout limit
+
+Release 1.6's last stage placed six buffers on long drives, the delay cell ahead of ``ring_out``
+and three clock buffers at event buffer read registers with a slow clock edge. Its reroute left 7
+core clock nets open, which its second round routed again, and it ended in 1,016 s at::
+
+   after slow: setup wns 0.033 tns 0.000, hold wns 0.167 tns 0.000
+   after fast: setup wns 2.480 tns 0.000, hold wns 0.051 tns 0.000
+
+The closing stage found no setup or hold miss and no scan data pin under the shift hold margin
+and passed the database on in 108 s; the fill stage took 25 s. The stages ran on this machine in
+about 2 hours from the clock tree to GDS, against about 4 hours for U1.
+
+Own checks (``make -k -j 3 trigger-check-floorplan trigger-check-clocks trigger-check-gray
+trigger-check-reset trigger-check-shift trigger-picture``) passed: floorplan 11 of 11 (starting
+utilization 54.0%), reset, shift (13 chains, 10,584 flops), ``core_clk`` insertion 2.029 ns and
+skew 0.497 ns at the slow corner (0.897 and 0.199 ns fast), lane clocks 0.619 ns and 0.045 ns at
+worst, the Gray buses 0.523 ns and a spread of 0.128 ns at worst.
+
+Sign-off
+--------
+
+The hand-off views were built first (``make trigger-handoff-build HANDOFF_JOBS=8``, 116 s) and
+their text views copied to ``eco/trigger_order/views``, which the rebuilt check compares.
+``signoff run signoff/ilama_evb_trigger_order.toml -j 11 --record`` then gave, in 1,065 s::
+
+   PASS  slack        42 of 42 items passed, 155 s
+   PASS  frozen       4 of 4 items passed, 247 s
+   PASS  drc          3 of 3 items passed, 932 s
+   figures: bench_lane_mbps=2565.1 bench_element_bits=24 bench_latency_cycles=11 synth_cells=49504 die_area_um2=4.5065e+06 core_area_um2=4.2462e+06 cell_area_um2=1.2953e+06 wire_length_um=4.2723e+06 power_mw=66.68 period_ns=8.51 setup_slack_ns=0.033045 hold_slack_ns=0.049159 timed_endpoints=55249 exceptions=33 excepted_endpoints=2148 max_delays_ns=4
+   SIGNOFF PASS ilama_evb_trigger_order: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - V1 (release 1.10)
+     - U1 (release 1.8)
+   * - setup, ``func``, slow
+     - +0.033 ns, ``u_ring_node.request_addr[0]`` to ``u_ring_bridge.read_data[10]``
+     - +0.026 ns, lane 1's word FIFO to decoder window
+   * - hold, ``func``, fast
+     - +0.051 ns, a scan hop in lane 2's slot table
+     - +0.051 ns, a scan hop in lane 1's slot table
+   * - hold, ``shift``, fast
+     - +0.049 ns, ``scan_in[6]`` to a synchronizer's scan data pin
+     - +0.051 ns
+   * - static IR drop
+     - 0.166% VDD, 0.212% VSS
+     - 0.134% VDD, 0.183% VSS
+   * - power, typical corner, ``workload`` activity
+     - 66.68 mW
+     - 65.87 mW
+   * - cells, cell area
+     - 49,504, 1.295 mm2
+     - 48,862, 1.286 mm2
+
+Its figures are the rows ``ilama_evb_trigger_order`` of ``runs/signoff.csv``. The frozen check
+compared the ports, pins, pin order and outline with release 1.0's floorplan database, made by
+``make floorplan`` on this machine, since release 1.0's final database was not in the new build
+folder. ``make trigger-handoff`` then checked the 20 views against the database and sign-off's
+results: 17 checks passed and the manifest was written (database sha256 ``f1ea4993...``, GDS
+``c87cfb18...``, sign-off verdict PASS), and its text views are those committed. The run with
+``--release`` (``--out build/signoff_trigger_order_release``, -j 12) then gave, in 1,002 s::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS ilama_evb_trigger_order: 32 passed; not applicable: levels, faults
+
+The kit's extra DRC rules, the timed skew run and the compact derivative were not run on this
+release. The grade 1.11 was not laid out.
+
+.. image:: ../doc/images/ilama_evb_trigger_order_routed.png
+   :width: 560
+
+Release 1.11
+------------
+
+Release 1.11, release 1.5's patches on release 1.10's function at 8.0 ns, passed its function
+checks (``make fast-trigger-function``: ``signoff run signoff/ilama_evb_fast_trigger_order.toml
+--only lock,design,bench,coverage,mutants -j 4``, lines 99.2%, branches 97.6%, mutants 28 of 30 and
+20 of 20 in control logic, 2,565.1 Mb/s at 23 bits a coded element, latency 11 cycles) and
+``signoff --early`` on its synthesized netlist. It has not been laid out.
