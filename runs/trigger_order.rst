@@ -191,8 +191,11 @@ results: 17 checks passed and the manifest was written (database sha256 ``f1ea49
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS ilama_evb_trigger_order: 32 passed; not applicable: levels, faults
 
-The kit's extra DRC rules, the timed skew run and the compact derivative were not run on this
-release. The grade 1.11 was not laid out.
+The kit's extra DRC rules passed on V1's GDS after sign-off (``signoff run
+signoff/ilama_evb_extra_rules.toml --only drc -D build=build/ilama_evb_trigger_order --out
+build/signoff_trigger_order_extra``: PASS, 3 of 3 items, 2,917 s, the macros as black boxes and
+density left to the main configuration). The timed skew run and the compact derivative were not
+run on this release, and the grade 1.11 was not laid out.
 
 .. image:: ../doc/images/ilama_evb_trigger_order_routed.png
    :width: 560
